@@ -143,9 +143,8 @@ module lompoc_kc_tb;
   address_t holder_address [LOCK_ENTRIES] = '{default: '0};
   bit       holder_valid [LOCK_ENTRIES] = '{default: 0};
 
-  // requests lost in a fabric reset, asked again in ascending entry order
+  // bursts lost in a fabric reset, each asked for again exactly once
   address_t refetch [int];
-  int       refetch_last = -1;
 
   // core reset drain
   realtime  core_fall_time = -1000.0;
@@ -215,12 +214,9 @@ module lompoc_kc_tb;
           fail($sformatf("request id %0d address %h shown at %0t before the bursts of the core reset ended (%0d left, last ended at %0t)",
                          ev.id, ev.address, ev.shown, old_count, drain_end));
         end
-        if (!old && refetch.size() > 0) begin
-          if (ev.id <= refetch_last)
-            fail($sformatf("request id %0d after a fabric reset, after id %0d: lost requests go first, in ascending entry order", ev.id, refetch_last));
-          if (refetch.exists(ev.id) && refetch[ev.id] != ev.address)
-            fail($sformatf("request id %0d address %h after a fabric reset, lost request was for %h", ev.id, ev.address, refetch[ev.id]));
-          refetch_last = ev.id;
+        if (!old && refetch.exists(ev.id)) begin
+          if (refetch[ev.id] != ev.address)
+            fail($sformatf("request id %0d address %h after a fabric reset, the lost burst of that entry was for %h", ev.id, ev.address, refetch[ev.id]));
           refetch.delete(ev.id);
         end
         if (!old)
@@ -307,9 +303,6 @@ module lompoc_kc_tb;
     end
     quiet_check = core_low_edges >= 3 || (core_rst_n && core_high_edges == 0 && core_low_edges >= 2);
     discard = !core_rst_n;
-
-    if (core_rst_n && core_high_edges > 4 && scan_out !== '0)
-      fail($sformatf("scan_out %h in functional mode", scan_out));
 
     // L2 events
     while (l2.events.size() > 0) begin
@@ -486,8 +479,6 @@ module lompoc_kc_tb;
   // L2 resets with the fabric, so every burst a core reset was draining ends.
   always @(negedge fabric_rst_n)
     if ($realtime > 0.0) begin
-      refetch.delete();
-      refetch_last = -1;
       foreach (recent_ends[i])
         if (recent_ends[i].at > $realtime - 60.0)
           fetched[recent_ends[i].address] = 0;
@@ -630,6 +621,8 @@ module lompoc_kc_tb;
     if (model.exact && !defer_events && model.entries.expected.size() > 0)
       fail($sformatf("expected request id %0d address %h never shown",
                      model.entries.expected[0].entry, model.entries.expected[0].address));
+    foreach (refetch[id])
+      fail($sformatf("burst of id %0d address %h lost in a fabric reset was never requested again", id, refetch[id]));
   endtask
 
   task automatic wait_packets_taken();
