@@ -35,3 +35,12 @@ ci: lint four-state function ci-flow
 # SIGN-OFF
 signoff: four-state place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# SCAN SHIFT
+SCAN_NETLIST ?= build/base/out/lompoc_kc.v
+SCAN_CHAINS_LIST ?= build/base/out/lompoc_kc.scan_chains.txt
+SCAN_SHIFT_OUT ?= build/scan-shift
+
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS_LIST) --out $(SCAN_SHIFT_OUT)
