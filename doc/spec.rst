@@ -147,6 +147,8 @@ Test
 
 Full scan: every flip-flop but the synchronizers' first stages is a scan flip-flop. Synthesis maps flip-flops to DFFHQN, and a script on the database swaps them to SDFH and stitches 16 chains by location. A chain stays within one clock domain, so no lockup latch is needed. The flow runs one SDC with ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair. Sign-off's ``func`` and ``shift`` modes hold both at 0 and at 1, and in ``shift`` both clocks run at 10 ns.
 
+The scan shift simulation (``make scan-shift``) runs the netlist with the platform's cell models in Icarus, shifts a seeded pattern 100 cycles beyond the longest chain through all 16 chains at 10 ns, and fails on any wrong or unknown bit at ``scan_out``. Every SDFH stage inverts, so a chain of odd length returns its pattern inverted, and this parity is checked against the netlist before the run.
+
 The design is flat, so the flat timing across a hierarchy that a partitioned design needs does not apply.
 
 Floorplan

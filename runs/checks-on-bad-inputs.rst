@@ -56,3 +56,28 @@ Sign-off's early run on that database passed every check it makes (lock, placeme
    SIGNOFF PARTIAL lompoc_kc (not signed off): 5 passed
 
 Its first run had failed ``sdc`` on the macro's early check derate (``-early -cell_check: the derate helps, by 10%``): a hold time scaled by 0.9 is optimistic, so the macro's setup and hold times now both grow by 10%.
+
+Scan shift simulation
+---------------------
+
+The simulation (``make scan-shift``, commit e6b84a8) was run on the stitched netlist of ``base-04`` and on two copies of it edited in the build folder:
+
+- the SI nets of stages 100 and 300 of chain 3 exchanged, which leaves a chain of 415 stages and a loop of 200,
+- the SE pin of stage 200 of chain 13, a ``fabric_clk`` chain, tied to 0.
+
+Both runs failed. The exchange is found twice, once by the walk over the netlist and once by the shift::
+
+   FAIL scan_shift: chain 3: stage 100 is u_port1.g_port[0].port_q[75]$_DFF_P_ in the netlist, u_port0.g_port[1].port_q[100]$_DFF_P_ in the list (415 stages found)
+   FAIL chain 3 (core_clk, length 615): bit 1, sampled before edge 616, is 0, expected 1
+   FAIL scan_shift_tb: 37 wrong or unknown bits in 1 chains, 1891 bits compared
+
+With SE at 0 the chain is still whole as a netlist, so only the shift sees the fault::
+
+   FAIL chain 13 (fabric_clk, length 544): bit 5, sampled before edge 549, is 0, expected 1
+   FAIL scan_shift_tb: 71 wrong or unknown bits in 1 chains, 1891 bits compared
+
+By default the target reads the routed netlist, which does not exist yet, and fails (``FAIL scan_shift: build/base/out/lompoc_kc.v is missing``). On the unedited stitched netlist every chain passes, with 1,891 bits compared. The run took 234 s beside the two bad runs, and 206 s alone on an earlier version of the script::
+
+   PASS scan_shift: 16 chains, core_clk 12 (lengths 614 x6, 615 x6), fabric_clk 4 (lengths 543, 544 x3), 715 shift cycles, build/base/out/lompoc_kc.scan.v, 234 s
+
+No bad input has been made that leaves a bit unknown at ``scan_out``. The bench compares with ``!==``, so such a bit counts as wrong.
