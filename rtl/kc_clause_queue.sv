@@ -88,6 +88,9 @@ module kc_clause_queue
   logic [CLAUSE_SLOTS-1:0] release_decode;
   logic [CLAUSE_SLOTS-1:0] slot_busy_next;
   logic [SLOT_BITS-1:0]    accept_pointer_next;
+  logic [SLOT_BITS-1:0]    accept_following;
+  logic                    pointer_slot_busy;         // stays busy after this edge
+  logic                    following_slot_busy;
   logic                    search_done;
   logic                    issue_fire;
 
@@ -100,6 +103,12 @@ module kc_clause_queue
 
   assign slot_busy_next = (slot_busy_q | accept_decode) & ~release_decode;
   assign accept_pointer_next = header_accept ? next_slot(accept_pointer_q) : accept_pointer_q;
+
+  // The clause handshake arrives late, so ready is worked out for both pointers and the
+  // handshake only picks between them. The slot taken at this edge is never the following one.
+  assign accept_following = next_slot(accept_pointer_q);
+  assign pointer_slot_busy = slot_busy_q[accept_pointer_q] && !release_decode[accept_pointer_q];
+  assign following_slot_busy = slot_busy_q[accept_following] && !release_decode[accept_following];
 
   // HEADERS
   logic [CLAUSE_SLOTS-1:0][HEADER_BITS-1:0] header;
@@ -309,7 +318,7 @@ module kc_clause_queue
       window_locked_q <= '0;
       packet_valid_q <= 1'b0;
     end else begin
-      clause_ready_q <= !slot_busy_next[accept_pointer_next] && !packet_valid_next;
+      clause_ready_q <= !(header_accept ? following_slot_busy : pointer_slot_busy) && !packet_valid_next;
       accept_pointer_q <= accept_pointer_next;
       if (!search_valid_q || search_done) begin
         search_valid_q <= search_next;

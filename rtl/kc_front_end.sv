@@ -159,6 +159,7 @@ module kc_front_end
   logic [SLOT_BITS-1:0]                 accept_slot_next;
   logic [CLAUSE_SLOTS-1:0]              issue_hit;
   logic [CLAUSE_SLOTS-1:0]              release_hit;
+  logic [CLAUSE_SLOTS-1:0]              slot_open;     // issued, or issuing at this edge
   logic                                 ready_next;
   logic                                 ready_q;
 
@@ -177,7 +178,10 @@ module kc_front_end
 
   // Ready leaves out the release, since the slot being released is always one or two
   // slots behind the next bundle's slot and there are at least three.
-  assign ready_next = !skid_next && (issued[accept_slot_next] || issue_hit[accept_slot_next]);
+  // The bundle handshake arrives late, so both candidate slots are looked up first and the
+  // handshake only picks between them.
+  assign slot_open = issued | issue_hit;
+  assign ready_next = !skid_next && ((accept && bundle_data[LAST_BIT]) ? slot_open[following_slot(accept_slot)] : slot_open[accept_slot]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

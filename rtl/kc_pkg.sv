@@ -10,7 +10,9 @@ package kc_pkg;
   localparam int WINDOW_BYTES_LOG2 = OFFSET_BITS + 4;
   localparam int WINDOW_BEATS = WINDOW_CONSTANTS / 2;
   localparam int BEAT_BITS = $clog2(WINDOW_BEATS);
-  localparam int CLAUSE_SLOTS = LOCK_ENTRIES / 8 + 1;
+  // A slot turns over in five cycles plus its clause's bundles, so six slots keep one-bundle clauses
+  // at a bundle a cycle. E / 8 + 1, the larger from 48 entries on, keeps the full-table wait reachable.
+  localparam int CLAUSE_SLOTS = LOCK_ENTRIES / 8 + 1 > 6 ? LOCK_ENTRIES / 8 + 1 : 6;
   localparam int SLOT_BITS = $clog2(CLAUSE_SLOTS);
   localparam int BANKS = 4;
   localparam int ROW_BITS = 7;
