@@ -102,3 +102,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - the ready and valid registers are cleared by the synchronized reset and gated by it; transfers taken before that are discarded (interface specification, Resets)
      - ``resets``; sign-off timing of the ready outputs
+   * - M1
+     - Found by the workload measurement, not in review. A clause slot is busy for five cycles plus one per bundle, so the three slots of ``LOCK_ENTRIES`` / 8 + 1 at 16 entries carry one-bundle clauses at one bundle every two cycles per engine. The workload run gave 7.462 reads per clock against 8.0: 8.000 on long clauses, 6.992 on clauses of one to four bundles.
+     - high
+     - six clause slots per engine, or ``LOCK_ENTRIES`` / 8 + 1 where that is larger; clause and bundle ready are computed for the current and the following slot, so the late handshake only picks between them and the wider slot select stays off the input paths
+     - ``workload`` (``reads_per_clock`` on clauses of one to four bundles)

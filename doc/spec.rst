@@ -88,7 +88,7 @@ The macro has typical Liberty only. Every figure that depends on its timing is a
 Lock table
 ----------
 
-The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry holds a tag (buffer, window index), a fill state (free, filling, resident), a stale bit, a zero bit, one lock bit for each clause slot of each engine, and its place in the release order.
+The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry holds a tag (buffer, window index), a fill state (free, filling, resident), a stale bit, a zero bit, one lock bit for each clause slot of each engine, and its place in the release order. Each engine has ``CLAUSE_SLOTS`` clause slots, the larger of six and ``LOCK_ENTRIES`` / 8 + 1, used in circular order. At 16 entries that is six slots and twelve lock bits per entry.
 
 - Each engine has its own search port, which compares the windows of its oldest header that is not yet locked with every tag in one cycle. Hits lock their entries at the end of that cycle.
 - The lowest-numbered missing window of each engine asks the allocator. The allocator grants one request per cycle, round robin between the engines, and the loser looks up again in the next cycle, where it finds the new tag. Two misses on one window therefore give one allocation.
@@ -99,7 +99,33 @@ The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry ho
 Clause rate
 ~~~~~~~~~~~
 
-At 16 entries each engine has three clause slots. A clause slot is free again one cycle after the last pass of its clause's last bundle, and a header that then takes it and hits in every window issues about two cycles after it is taken, so a slot turns over in about eight cycles when headers arrive as soon as ``seqN_clause_ready`` allows (lock-table unit tests). Clauses of three bundles or more therefore keep one bundle per cycle, and a run of shorter clauses is held to about three clauses in eight cycles. The workload run measures 8.0 reads per clock on long clauses and about 7.0 on clauses of one to four bundles (signoff bench run at commit 9e0178e); the short-clause figure is an open item. The plan's clause queue of ``LOCK_ENTRIES`` / 8 + 1 slots is kept, because it is what makes the full-table wait reachable; more slots, or a release taken earlier in the front end, would lift the short-clause rate.
+A clause slot is taken at the edge that takes its header and is free again one cycle after the last pass of its clause's last bundle. For a header that hits in every window, followed by B conflict-free bundles offered at full rate, the slot is used as below, counting from the edge h that takes the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - h
+     - header taken into the search register
+   * - h + 1
+     - hits locked
+   * - h + 2
+     - clause issued (decided in the cycle before), bundle ready registered
+   * - h + 3
+     - first bundle taken
+   * - h + 3 + B
+     - last pass made, release registered
+   * - h + 4 + B
+     - slot free, clause ready registered
+   * - h + 5 + B
+     - next header taken into the slot
+
+A slot therefore turns over in 5 + B cycles, and S slots keep one bundle per cycle as long as S x B is at least 5 + B. One-bundle clauses need six slots. The plan's ``LOCK_ENTRIES`` / 8 + 1 is kept as a lower bound because it keeps the full-table wait reachable, and it only decides from 48 entries on. At 16 entries the clauses of both engines can hold 2 x 6 x 4 = 48 locks against 16 entries.
+
+With the plan's three slots, one-bundle clauses ran at one bundle every two cycles and two-bundle clauses at six bundles in seven. The workload run then gave 7.462 reads per clock, 8.000 on long clauses and 6.992 on clauses of one to four bundles. With six slots it gives 8.000 on long clauses and 8.000 on clauses of one to four bundles (17,512 reads over 2,189 cycles), and the latency of a conflict-free bundle stays at 6 cycles (signoff bench run at commit 235e760).
+
+The turnover itself was left as it is. Releasing a cycle earlier would need a path from the front end's conflict logic to the clause queue, and issuing in the lookup cycle would add the issue decision to the search path. Both are among the longest paths of the block. With more slots, the slot select in front of ``seqN_clause_ready`` and ``seqN_bundle_ready`` grows, so both ready registers are computed for the current and the following slot from registered state, and the late handshake only picks between the two.
 
 Refill
 ------

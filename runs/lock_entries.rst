@@ -21,6 +21,11 @@ Trial synthesis and the size of the lock table
      - 9,512
      - 11,488
      - commit 1206dc1 (the trial run of the flow)
+   * - 16
+     - 54,751
+     - 10,351
+     - 12,016
+     - commit 235e760, six clause slots per engine (51,658 cells and 9,569 flip-flops at 09ca167 with three)
    * - 32
      - 66,347
      - 11,568
