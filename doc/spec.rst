@@ -123,7 +123,7 @@ A clause slot is taken at the edge that takes its header and is free again one c
 
 A slot therefore turns over in 5 + B cycles, and S slots keep one bundle per cycle as long as S x B is at least 5 + B. One-bundle clauses need six slots. The plan's ``LOCK_ENTRIES`` / 8 + 1 is kept as a lower bound because it keeps the full-table wait reachable, and it only decides from 48 entries on. At 16 entries the clauses of both engines can hold 2 x 6 x 4 = 48 locks against 16 entries.
 
-With the plan's three slots, one-bundle clauses ran at one bundle every two cycles and two-bundle clauses at six bundles in seven. The workload run then gave 7.462 reads per clock, 8.000 on long clauses and 6.992 on clauses of one to four bundles. With six slots it gives 8.000 on long clauses and 8.000 on clauses of one to four bundles (17,512 reads over 2,189 cycles), and the latency of a conflict-free bundle stays at 6 cycles (signoff bench run at commit 235e760).
+With the plan's three slots, this turnover allows one-bundle clauses one bundle every two cycles and two-bundle clauses six bundles in seven. The workload run then gave 7.462 reads per clock, 8.000 on long clauses and 6.992 on clauses of one to four bundles (signoff bench run at commit 09ca167). With six slots it gives 8.000 on long clauses and 8.000 on clauses of one to four bundles (17,512 reads over 2,189 cycles), and the latency of a conflict-free bundle stays at 6 cycles (signoff bench run at commit 235e760).
 
 The turnover itself was left as it is. Releasing a cycle earlier would need a path from the front end's conflict logic to the clause queue, and issuing in the lookup cycle would add the issue decision to the search path. Both are among the longest paths of the block. With more slots, the slot select in front of ``seqN_clause_ready`` and ``seqN_bundle_ready`` grows, so both ready registers are computed for the current and the following slot from registered state, and the late handshake only picks between the two.
 
