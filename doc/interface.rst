@@ -28,8 +28,8 @@ Sizes
      - 16
      - 256-bit beats, two constants each
    * - clause slots per engine
-     - 3
-     - E / 8 + 1
+     - 6
+     - the larger of 6 and E / 8 + 1
    * - buffers
      - 16
      - descriptors 0 to 15
@@ -225,7 +225,7 @@ Window w of buffer b starts at byte address (base + w) x 512, truncated to 40 bi
 Clause headers and lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A header names up to four windows, each by buffer and window index, in window slots 0 to 3; a bundle selects a window by its slot. A header takes the next clause slot of its engine. Each engine has three clause slots, used in circular order from slot 0 after a core reset: the running clause and two ahead. ``seqN_clause_ready`` is low while all three are taken.
+A header names up to four windows, each by buffer and window index, in window slots 0 to 3; a bundle selects a window by its slot. A header takes the next clause slot of its engine. Each engine has six clause slots, used in circular order from slot 0 after a core reset: the running clause and five ahead. ``seqN_clause_ready`` is low while all six are taken.
 
 Headers are looked up in order, one at a time per engine. Every window that is already in the table (a hit) is locked for the clause in the same cycle. A window that is not in the table (a miss) gets an entry from the allocator, is locked for the clause, and is fetched from L2 with one AXI burst. A clause issues when all its windows are locked by it and resident. Its bundles are accepted only after it has issued. A header with no valid window issues at once. Two window slots of one header may name one window; both then use one entry.
 
