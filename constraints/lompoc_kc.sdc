@@ -193,4 +193,7 @@ if {$mode eq "flow"} {
     set_max_delay -ignore_clock_latency $fabric_period -from $test_inputs -to [get_clocks fabric_clk]
     # They are static in every mode that sign-off times, so their crossing has no hold check.
     set_false_path -hold -from $test_inputs -to [get_clocks fabric_clk]
+    # They reach the AXI outputs only through the reset bypass, which test_mode
+    # holds fixed in every signed-off mode, so those paths are not timed here.
+    set_false_path -from $test_inputs -to $axi_outputs
 }

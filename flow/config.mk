@@ -77,6 +77,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SCAN_CHAINS = 16
 export SCAN_FABRIC_CHAINS = 4
 
+# CLOCK TREE
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The stock repair after the tree keeps port delays written against an ideal
+# clock, so the hook reads the SDC again first and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PROJECT_SDC = $(PROJECT_DIR)/constraints/lompoc_kc.sdc
+export MACRO_CLOCK_EARLY_PS = 60
+export HOLD_SLACK_MARGIN = 10
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -32,7 +32,7 @@ FLOW_VARS = $(FLOW_BUILD)/objects/asap7/$(FLOW_NICKNAME)/$(FLOW_VARIANT)/vars.sh
 FLOW_ENV = export FLOW_HOME=$(FLOW_HOME) && . $(FLOW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts UTILS_DIR=$(FLOW_HOME)/util &&
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gp place flow-clean flow-vars
+.PHONY: synth floorplan gp place cts grt route finish flow-clean flow-vars
 
 flow-vars $(FLOW_VARS): flow/config.mk flow/flow.mk
 	$(ORFS) $(PLACE_CORNERS) vars
@@ -48,6 +48,19 @@ gp:
 
 place:
 	TMPDIR=/tmp $(ORFS) $(PLACE_CORNERS) place
+
+# From the clock tree on, setup and hold are repaired at both corners.
+cts:
+	TMPDIR=/tmp $(ORFS) cts
+
+grt:
+	TMPDIR=/tmp $(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+route:
+	TMPDIR=/tmp $(ORFS) route
+
+finish:
+	TMPDIR=/tmp $(ORFS) finish
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

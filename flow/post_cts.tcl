@@ -1,0 +1,21 @@
+# The port budgets count from the mean register arrival, which exists only
+# now, so the SDC is read again before any repair.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+source $::env(FLOW_DIR)/macro_clock_taps.tcl
+
+# REPAIR
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/global_connect.tcl
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
