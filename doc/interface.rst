@@ -149,7 +149,7 @@ Ports
      - in
      - 2
      - fabric
-     - 0 OKAY, 1 EXOKAY, 2 SLVERR, 3 DECERR
+     - 0 OKAY, 1 EXOKAY, 2 SLVERR, 3 DECERR; only bit 1 is read, and it marks an error
    * - ``axi_rlast``
      - in
      - 1
