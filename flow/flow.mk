@@ -129,3 +129,30 @@ ci-flow:
 	$(MAKE) -f flow/flow.mk gp $(CI_VARIANT)
 	$(MAKE) -k -f flow/flow.mk flow-gate signoff-early check-start check-slvt check-floorplan $(CI_VARIANT) \
 		CHECK_ODB=$(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/ci/3_3_place_gp.odb
+
+# HAND-OFF VIEWS
+# Netlist, DEF, abstract, parasitics and a Liberty view for each corner from
+# the final database, with the GDS, constraints and synthesized netlist beside
+# them. Each corner is written in its own session with only its Liberty read,
+# because with both corners loaded the fast view takes the slow clock-to-output.
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_OUT ?= $(FLOW_BUILD)/out
+VIEWS_NAME = $(VIEWS_OUT)/$(FLOW_NICKNAME)
+VIEWS_FILES = $(addprefix $(VIEWS_NAME),.v .def .lef .spef _slow.lib _fast.lib .sdc .gds .odb .synth.v)
+VIEWS_ENV = $(FLOW_ENV) VIEWS_ODB=$(VIEWS_ODB) VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBRARY=$(FLOW_NICKNAME) \
+	VIEWS_SDC=$(CURDIR)/constraints/lompoc_kc.sdc
+
+.PHONY: views
+
+views: $(FLOW_VARS)
+	mkdir -p $(VIEWS_OUT)
+	rm -f $(VIEWS_FILES)
+	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_LIBS="$$WC_LIB_FILES" $(OPENROAD) flow/views_timing.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIBS="$$BC_LIB_FILES" $(OPENROAD) flow/views_timing.tcl
+	cp constraints/lompoc_kc.sdc $(VIEWS_NAME).sdc
+	cp $(VIEWS_GDS) $(VIEWS_NAME).gds
+	cp $(VIEWS_ODB) $(VIEWS_NAME).odb
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(VIEWS_NAME).synth.v
+	@for view in $(VIEWS_FILES); do test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
