@@ -7,9 +7,9 @@ read_spef $::env(VIEWS_NAME).spef
 
 # CONSTRAINTS
 # The SDC drives every input through BUFx2, and write_timing_model would add
-# that driver to each arc from a clock (about 25 ps) although the top brings
-# its own. set_drive 0 does not replace a driving cell in OpenSTA, so the
-# command is skipped while the SDC is read, for this view only.
+# that driver to each arc from a clock although the top brings its own.
+# set_drive 0 does not replace a driving cell in OpenSTA, so the command is
+# skipped while the SDC is read, in this session only.
 proc set_driving_cell {args} {}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
