@@ -28,6 +28,7 @@ module kc_clause_queue
   output logic [WINDOWS-1:0][BUFFER_BITS-1:0]   lookup_buffer,
   input  logic [WINDOWS-1:0][SIZE_BITS-1:0]     lookup_size,
   input  logic                                  descriptor_write,
+  input  logic                                  descriptor_offer,  // a write may be granted
   input  logic [BUFFER_BITS-1:0]                descriptor_buffer,
   input  logic [SIZE_BITS-1:0]                  descriptor_size,
 
@@ -160,18 +161,22 @@ module kc_clause_queue
   assign search_next = search_queued || search_arriving;
   assign search_load = (search_next && !search_valid_q) || (search_next && done_by_hits) || (search_next && done_by_allocation && allocate);
 
+  // The gate opens whenever a header is waiting, and the late load decides between the new
+  // header and the one held.
   kc_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (search_load),
+    .enable      (search_next),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 
   always_ff @(posedge search_clk) begin
-    if (search_queued) begin
-      search_header_q <= target_header;
-    end else begin
-      search_header_q <= clause_data[HEADER_WINDOW_LSB +: HEADER_BITS];
+    if (search_load) begin
+      if (search_queued) begin
+        search_header_q <= target_header;
+      end else begin
+        search_header_q <= clause_data[HEADER_WINDOW_LSB +: HEADER_BITS];
+      end
     end
   end
 
@@ -198,16 +203,20 @@ module kc_clause_queue
   // granted at this edge is forwarded into the sizes being loaded and into those kept.
   // A granted packet holds the lookups, so in a write cycle a load can only follow a header with
   // nothing left to lock, and the data select avoids the late allocation grant.
+  // The gate opens on the early forms of the three loads. The value for a write cycle comes from
+  // registers only, so the late grant picks it last, after the late load of a read cycle.
   logic size_take;
-  logic size_load;
+  logic size_renew;
+  logic size_write_load;
 
   assign size_take = !size_ready_q && search_valid_q;
-  assign size_load = !size_ready_q || !descriptor_write || (search_queued && (!search_valid_q || &(~window_valid | window_locked_q)));
+  assign size_renew = search_load || size_take;
+  assign size_write_load = !size_ready_q || (search_queued && (!search_valid_q || &(~window_valid | window_locked_q)));
   assign size_ready = size_ready_q;
 
   kc_clock_gate u_size_gate (
     .clk         (clk),
-    .enable      (search_load || descriptor_write || size_take),
+    .enable      (search_next || descriptor_offer || size_take),
     .test_enable (scan_en),
     .gated_clk   (size_clk)
   );
@@ -216,17 +225,21 @@ module kc_clause_queue
     logic [BUFFER_BITS-1:0] search_buffer;
     logic [SIZE_BITS-1:0]   target_size;
     logic [SIZE_BITS-1:0]   search_size;
+    logic [SIZE_BITS-1:0]   write_size;
+    logic [SIZE_BITS-1:0]   read_size;
 
     assign search_buffer = search_header_q[k * WINDOW_FIELD_BITS + WINDOW_INDEX_BITS +: BUFFER_BITS];
     assign lookup_buffer[k] = size_ready_q ? target_header[k * WINDOW_FIELD_BITS + WINDOW_INDEX_BITS +: BUFFER_BITS] : search_buffer;
-    assign target_size = descriptor_write && descriptor_buffer == lookup_buffer[k] ? descriptor_size : lookup_size[k];
-    assign search_size = descriptor_write && descriptor_buffer == search_buffer ? descriptor_size : window_size_q[k];
+    assign target_size = descriptor_buffer == lookup_buffer[k] ? descriptor_size : lookup_size[k];
+    assign search_size = descriptor_buffer == search_buffer ? descriptor_size : window_size_q[k];
+    assign write_size = size_write_load ? target_size : search_size;
+    assign read_size = size_renew ? lookup_size[k] : window_size_q[k];
 
     always_ff @(posedge size_clk) begin
-      if (size_load) begin
-        window_size_q[k] <= target_size;
+      if (descriptor_write) begin
+        window_size_q[k] <= write_size;
       end else begin
-        window_size_q[k] <= search_size;
+        window_size_q[k] <= read_size;
       end
     end
 

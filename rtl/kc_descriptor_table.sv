@@ -10,6 +10,7 @@ module kc_descriptor_table
 
   // WRITE
   input  logic                                write_enable,
+  input  logic                                write_offer,     // a write may be granted this cycle
   input  logic [BUFFER_BITS-1:0]              write_buffer,
   input  logic [BASE_BITS-1:0]                write_base,
   input  logic [SIZE_BITS-1:0]                write_size,
@@ -28,26 +29,32 @@ module kc_descriptor_table
 
   // DESCRIPTORS
   // The base needs no reset: with a size of 0 every window is beyond its buffer and is never fetched.
+  // The gate opens on the offer, which comes from registered state, and the grant only selects
+  // between the new value and the one held, because the grant is too late for the gate's setup.
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic                 load;
+    logic                 offer;
     logic                 gated_clk;
     logic [BASE_BITS-1:0] base_q;
     logic [SIZE_BITS-1:0] size_q;
 
     assign load = rst || (write_enable && write_buffer == BUFFER_BITS'(b));
+    assign offer = rst || (write_offer && write_buffer == BUFFER_BITS'(b));
 
     kc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (offer),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      base_q <= write_base;
+      if (load) begin
+        base_q <= write_base;
+      end
       if (rst) begin
         size_q <= '0;
-      end else begin
+      end else if (load) begin
         size_q <= write_size;
       end
     end

@@ -68,6 +68,7 @@ module kc_lock_table
   logic [1:0][WINDOWS-1:0][BUFFER_BITS-1:0]      lookup_buffer;
   logic [1:0][WINDOWS-1:0][SIZE_BITS-1:0]        lookup_size;
   logic                                          descriptor_write;
+  logic                                          descriptor_offer;
   logic [TAG_BITS-1:0]                           selected_tag;
   logic [SIZE_BITS-1:0]                          selected_size;
 
@@ -93,6 +94,7 @@ module kc_lock_table
       .lookup_buffer     (lookup_buffer[e]),
       .lookup_size       (lookup_size[e]),
       .descriptor_write  (descriptor_write),
+      .descriptor_offer  (descriptor_offer),
       .descriptor_buffer (selected_tag[TAG_BITS-1:WINDOW_INDEX_BITS]),
       .descriptor_size   (selected_size),
       .packet_request    (packet_request[e]),
@@ -146,6 +148,7 @@ module kc_lock_table
     .rst           (rst),
     .scan_en       (scan_en),
     .write_enable  (descriptor_write),
+    .write_offer   (descriptor_offer),
     .write_buffer  (selected_tag[TAG_BITS-1:WINDOW_INDEX_BITS]),
     .write_base    (selected_base),
     .write_size    (selected_size),
@@ -223,6 +226,28 @@ module kc_lock_table
   assign allocation = |engine_allocation;
   assign fetch = allocation && !allocation_beyond;
 
+  // ALLOCATION OFFER
+  // Clock gates written by an allocation open on this superset, taken from registered state: an
+  // engine with sizes loaded has a window left to lock, and the entry is the lowest free one or,
+  // with none free, a resident entry that is neither stale nor locked. The exact write then
+  // selects between the new value and the one held, because it comes too late for the gate's setup.
+  logic                    allocation_offer;
+  logic [LOCK_ENTRIES-1:0] lowest_free;
+  logic [LOCK_ENTRIES-1:0] victim_offer;
+
+  assign allocation_offer = (size_ready[0] && |window_active[0]) || (size_ready[1] && |window_active[1]);
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < LOCK_ENTRIES; i++) begin
+      lowest_free[i] = !entry_used_q[i] && !below;
+      below = below || !entry_used_q[i];
+    end
+  end
+
+  assign victim_offer = &entry_used_q ? entry_resident & ~entry_stale_q & ~entry_locked : lowest_free;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_q <= 1'b0;
@@ -270,6 +295,7 @@ module kc_lock_table
   assign selected_size = packet_size[packet_engine];
   assign buffer_packet = selected_type != PACKET_INVALIDATE_WINDOW;
   assign descriptor_write = packet_granted && selected_type == PACKET_DESCRIPTOR;
+  assign descriptor_offer = |packet_request && selected_type == PACKET_DESCRIPTOR;
 
   for (genvar i = 0; i < LOCK_ENTRIES; i++) begin : g_match
     logic buffer_equal;
@@ -344,13 +370,15 @@ module kc_lock_table
 
     kc_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (entry_write[i]),
+      .enable      (allocation_offer && victim_offer[i]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      tag_q <= allocation_tag;
+      if (entry_write[i]) begin
+        tag_q <= allocation_tag;
+      end
     end
 
     assign entry_tag[i] = tag_q;
@@ -406,14 +434,16 @@ module kc_lock_table
 
   kc_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (fetch),
+    .enable      (allocation_offer),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_entry_q <= victim_entry;
-    request_tag_q <= allocation_tag;
+    if (fetch) begin
+      request_entry_q <= victim_entry;
+      request_tag_q <= allocation_tag;
+    end
   end
 
   kc_clock_gate u_base_gate (
