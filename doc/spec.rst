@@ -96,6 +96,8 @@ The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry ho
 - Packets (descriptor writes and invalidations) are granted by the same arbiter. In the cycle a packet is granted, no lookup takes effect.
 - Headers of one engine are looked up in order, one at a time. The clause at the search port holds at most four locks while it waits, and every older clause of its engine is fully locked and will run and release. The oldest clause of each engine can therefore always finish locking. The message model checks this rule; no reserve of entries is needed.
 
+The clock gates of the entry tags, the descriptors, the fill request and each engine's search and size registers open on enables taken from registered state. An entry's tag gate opens when an engine with its sizes loaded has a window left to lock and the entry is a possible victim (the lowest free entry, or with none free, any resident entry that is neither stale nor locked). A descriptor's gate opens when the packet that would win the grant is a descriptor write to it, and the search register's gate when a header is waiting. The exact write depends on the search result and the arbiter grant, which come too late for the gate's setup once the clock tree is built, so it only selects between the new value and the held one at the register's input. These gates therefore open in more cycles than they write.
+
 Clause rate
 ~~~~~~~~~~~
 
