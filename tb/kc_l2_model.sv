@@ -108,6 +108,8 @@ module kc_l2_model
         fail($sformatf("fabric reset: arvalid %0d rready %0d at edge %0d after the pin fell", axi_arvalid, axi_rready, reset_edges + 1));
     end
     if (!fabric_rst_n) begin
+      if (reset_edges == 0 && showing && axi_rready)
+        $display("%0t: L2 beat of id %0d, rlast %0d, taken at the first edge of a fabric reset, left to the reset", $realtime, shown_id, axi_rlast);
       reset_edges++;
       foreach (bursts[i])
         events.push_back('{ABANDON, bursts[i].id, bursts[i].address, 0, 0, $realtime});

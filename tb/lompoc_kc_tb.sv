@@ -9,6 +9,7 @@ module lompoc_kc_tb;
   logic fabric_clk = 0;
   logic core_rst_n = 0;
   logic fabric_rst_n = 0;
+  logic test_mode = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -82,7 +83,7 @@ module lompoc_kc_tb;
     .axi_rresp          (axi_rresp),
     .axi_rlast          (axi_rlast),
     .scan_en            (1'b0),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_in            ('0),
     .scan_out           (scan_out)
   );
@@ -1202,11 +1203,47 @@ module lompoc_kc_tb;
     wait_idle();
     if (model.blocked(1))
       fail("table: the lookup was not released");
+    // The model orders releases by engine within a cycle, so the two
+    // engines release apart before the next case allocates.
     for (int c = 1; c < first_engine_clauses; c++)
       send_bundles(0, 1, 1);
+    wait_idle(4);
     for (int c = first_engine_clauses; c <= LOCK_ENTRIES / 4; c++)
       send_bundles(1, 2, 1);
     wait_idle();
+
+    // a descriptor write that lands while the other engine's lookup waits
+    // for an entry: the waiting window is sized by the new descriptor
+    begin
+      int first_clauses = LOCK_ENTRIES / 8;
+      int second_clauses = LOCK_ENTRIES / 4 - first_clauses;
+      describe(0, 13, region_base(13), 2);
+      fence(0);
+      for (int c = 0; c < first_clauses; c++)
+        send_header(0, window(1, fresh++), window(1, fresh++), window(1, fresh++), window(1, fresh++));
+      wait_idle();
+      for (int c = 0; c < second_clauses; c++)
+        send_header(1, window(1, fresh++), window(1, fresh++), window(1, fresh++), window(1, fresh++));
+      wait_idle();
+      if (model.entries.victim() >= 0)
+        fail("table: the second full-table case left an entry allocatable");
+      send_header(1, window(1, fresh++), no_window(), no_window(), window(13, 5));
+      cycles(100);
+      describe(0, 13, region_base(13), 64);
+      wait_packets_taken();
+      cycles(100);
+      if (!model.blocked(1))
+        fail("table: the model did not hold the lookup behind the descriptor write");
+      send_bundles(0, 1, 1);
+      wait_idle();
+      for (int c = 0; c < second_clauses; c++)
+        send_bundles(1, 1, 1);
+      send_bundle(1, bundle_of(read(3, 5), read(0, 2), read(3, 30), read(3, 7), 0, 1));
+      wait_idle(4);
+      for (int c = 1; c < first_clauses; c++)
+        send_bundles(0, 1, 1);
+      wait_idle();
+    end
 
     // least recently released goes first
     start_run();
@@ -1495,6 +1532,39 @@ module lompoc_kc_tb;
         wait_idle(8);
       end
     l2_normal();
+
+    // a second core reset a few cycles after the first, with bursts outstanding
+    for (int gap = 1; gap <= 12; gap++) begin
+      random_traffic(4, 3);
+      l2_slow();
+      while (l2.bursts.size() < 2)
+        @(posedge core_clk);
+      core_reset(32);
+      cycles(gap);
+      core_reset(32);
+      l2_normal();
+      describe_shared(0);
+      random_traffic(4, 3);
+      wait_idle();
+    end
+
+    // test mode: the pins reset the block without their synchronizers
+    wait_idle();
+    test_mode = 1;
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(8, 3);
+      cycles(rng.range(200, 20));
+      case (round)
+        0: both_resets(32, 32);
+        1: core_reset(32);
+        2: fabric_reset(32);
+      endcase
+      if (round != 2)
+        describe_shared(0);
+      random_traffic(8, 3);
+      wait_idle();
+    end
+    test_mode = 0;
   endtask
 
   // PROTOCOL
