@@ -7,10 +7,10 @@ export TMPDIR ?= /tmp
 include flow/flow.mk
 include $(wildcard protocol/model.mk)
 
-.PHONY: help lint bench function four-state ci signoff
+.PHONY: help lint bench function four-state ci signoff signoff-run
 
 help:
-	@echo "lint bench function four-state model synth floorplan gp place ci signoff"
+	@echo "lint bench function four-state model synth floorplan gp place cts grt route finish views scan-shift ci signoff"
 
 # RTL
 LINT_FILES = tests/cells/icg_model.v tb/fakeregfile_128x64.sv rtl/kc_pkg.sv $(filter-out rtl/kc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -33,8 +33,18 @@ four-state:
 ci: lint four-state function ci-flow
 
 # SIGN-OFF
-signoff: four-state place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole flow from the checkout to GDS and the hand-off views, then
+# sign-off and the project's own checks on the final layout. Every check
+# runs, and any failure fails the target.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) place
+	$(MAKE) finish scan-netlist views
+	$(MAKE) -k four-state scan-shift check-start check-slvt check-floorplan signoff-run CHECK_ODB=$(FINAL_ODB)
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_NICKNAME)
 
 # SCAN SHIFT
 SCAN_NETLIST ?= build/base/out/lompoc_kc.v

@@ -163,6 +163,19 @@ The two clocks are asynchronous. ``core_clk`` enters on the west edge, between t
 
 Clock gates (ASAP7 ICG, test enable from ``scan_en``) stop the clock of the read-port, slot and operand registers, the lock-table entries, the descriptors, the FIFO storage, and the macros' clock pins: ``rclk`` per bank by its read enable and ``wclk`` by the refill write enable.
 
+Clock tree
+~~~~~~~~~~
+
+The flow's tree builder makes one tree for each clock and balances the registers behind clock gates against the free ones. After the tree is built, the SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the mean register arrival, and setup and hold are repaired at both corners from there.
+
+The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typical view). Rather than buffer 1,280 macro inputs, the macro clock pins are taken from the register tree early:
+
+- Each bank's read gate and write gate drive two macro clock pins of 25 fF each. Before the tree is built, each is split into one ``ICGx8DC`` gate per macro, which keeps the slew at the macro pin near that of a register's clock pin.
+- These 32 gates are kept off the clock net while the tree is built. The tree builder would otherwise give them a macro tree of their own and balance them to the registers.
+- After the tree is built, each gate is connected to the tree net whose arrival, with the wire and the gate's delay, brings its macro pins about 60 ps ahead of the mean register arrival (``MACRO_CLOCK_EARLY_PS``). A gate whose pins still come late moves one level up the tree, for up to three rounds.
+
+Stage 3 (address to the macro) and stage 4 (macro data to the read-port registers) both have the setup margin for this. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
+
 Resets
 ------
 
