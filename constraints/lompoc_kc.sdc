@@ -13,9 +13,10 @@ if {$mode ni {flow func shift}} {
 }
 
 # CLOCKS
+set shift_period 10000
 if {$mode eq "shift"} {
-    set core_period 10000
-    set fabric_period 10000
+    set core_period $shift_period
+    set fabric_period $shift_period
 } else {
     set core_period 1000
     set fabric_period 1250
@@ -189,8 +190,9 @@ if {$mode ne "shift"} {
 
 # TEST INPUTS IN THE FLOW
 if {$mode eq "flow"} {
-    # scan_en and test_mode are launched against core_clk only; into the fabric domain they get one fabric cycle.
-    set_max_delay -ignore_clock_latency $fabric_period -from $test_inputs -to [get_clocks fabric_clk]
+    # scan_en and test_mode are launched against core_clk only. They change only
+    # between shift cycles, so into the fabric domain they get one shift period.
+    set_max_delay -ignore_clock_latency $shift_period -from $test_inputs -to [get_clocks fabric_clk]
     # They are static in every mode that sign-off times, so their crossing has no hold check.
     set_false_path -hold -from $test_inputs -to [get_clocks fabric_clk]
     # They reach the AXI outputs only through the reset bypass, which test_mode
