@@ -347,7 +347,7 @@ Each domain has its own reset. The pin is synchronized in its domain by two flip
      - 32 ``fabric_clk`` cycles
      - the AXI side of the refill unit
 
-Every ready and valid output of a domain is low from the second rising edge of its clock after its reset pin falls until the logic leaves reset, so no port takes a transfer while the logic behind it is in reset. A transfer taken at the first or second rising edge after the pin falls is discarded with the rest of the domain's state. After the pin rises, the logic leaves reset within three edges and the ready outputs rise when the logic can take a transfer; a transfer offered in the first cycle after the reset ends is taken once ready rises.
+Every ready and valid output of a domain is low from the second rising edge of its clock after its reset pin falls until the logic leaves reset, so no port takes a transfer while the logic behind it is in reset. A transfer taken at the first or second rising edge after the pin falls is discarded with the rest of the domain's state, with one exception: an AXI read beat taken then has already been written into the response FIFO, and the core side, which is not in reset, takes it as any other beat. After the pin rises, the logic leaves reset within three edges and the ready outputs rise when the logic can take a transfer; a transfer offered in the first cycle after the reset ends is taken once ready rises.
 
 The two halves of each clock-domain crossing are never cleared one at a time. The domain entering reset stops its side and tells the other, which stops and acknowledges; only then do both sides clear. This round trip is part of the minimum lengths above.
 
@@ -359,7 +359,7 @@ The core side forgets every clause, lock, descriptor and bundle; operands in fli
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-The bursts in flight are abandoned (L2 is reset with the fabric). The core side keeps its clauses and locks, and requests every window that was filling again, from its first beat, once the fabric side is out of reset. The order of these requests, among themselves and against the fills that were still queued, is free; each window is requested once. Beats that crossed before the core side saw the reset may still be written into their own window, which the repeated burst then writes again before the window becomes resident. Clauses waiting for those windows issue later than they would have. Bundles of issued clauses are served throughout.
+The bursts in flight are abandoned (L2 is reset with the fabric). The core side keeps its clauses and locks, and requests every window that was filling again, from its first beat, once the fabric side is out of reset. The order of these requests, among themselves and against the fills that were still queued, is free; each window is requested once. Beats that crossed before the core side saw the reset may still be written into their own window, which the repeated burst then writes again before the window becomes resident. A window whose last beat crossed so is complete: it becomes resident and is not requested again. Clauses waiting for those windows issue later than they would have. Bundles of issued clauses are served throughout.
 
 Test mode
 ---------

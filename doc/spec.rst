@@ -130,7 +130,7 @@ The turnover itself was left as it is. Releasing a cycle earlier would need a pa
 Refill
 ------
 
-The refill unit takes fills in allocation order and issues one AXI burst per window (``arlen`` 7, ``arid`` the entry, the address captured at allocation). Requests cross to the fabric domain through a small asynchronous FIFO, and beats cross back through an asynchronous FIFO of 256-bit beats with their ID, response and last flag. Each entry counts its beats, so interleaved bursts are written to the right rows. The core side writes each beat into both copies and marks the entry resident after its last beat.
+The refill unit takes fills in allocation order and issues one AXI burst per window (``arlen`` 15, ``arid`` the entry, the address captured at allocation). Requests cross to the fabric domain through a small asynchronous FIFO, and beats cross back through an asynchronous FIFO of 256-bit beats with their ID, response and last flag. Each entry counts its beats, so interleaved bursts are written to the right rows. The core side writes each beat into both copies and marks the entry resident after its last beat.
 
 Every crossing is a Gray-pointer FIFO or a two-flop synchronizer behind a wrapper, bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
