@@ -38,15 +38,18 @@ module kc_l2_model
   int hold_cycles = 0;      // arready stays low this long once the next request shows
   bit in_order = 0;
   int stray_id = -1;        // one beat for an ID with no burst
+  int reset_lag = 0;        // edges the L2 runs on after the fabric pin falls
 
   // STATE
   burst_t    bursts[$];
   bit        busy[LOCK_ENTRIES] = '{default: 0};
   l2_event_t events[$];
   longint    cycle = 0;
-  int        reset_edges = 0;
+  int        low_edges = 0;   // edges seen with the fabric pin low
+  bit        in_reset = 0;
   bit        showing = 0;
   int        shown_id = 0;
+  int        shown_beat = 0;
   bit        shown_stray = 0;
   bit        request_open = 0; // arvalid seen without a handshake yet
   realtime   request_shown = 0.0;
@@ -57,6 +60,8 @@ module kc_l2_model
   bit        hold_armed = 0;
   longint    beats = 0;
   longint    errors_sent = 0;
+  int        crossed_beats = 0; // beats taken at the edge the L2 resets
+  int        crossed_last = 0;
 
   function automatic int outstanding();
     return bursts.size();
@@ -74,6 +79,7 @@ module kc_l2_model
     bit error = b.beat == b.error_beat;
     showing = 1;
     shown_id = b.id;
+    shown_beat = b.beat;
     shown_stray = 0;
     axi_rvalid <= 1;
     axi_rid <= ENTRY_BITS'(b.id);
@@ -86,6 +92,23 @@ module kc_l2_model
       axi_rresp <= rng.range(99) < exokay_percent ? 2'd1 : 2'd0;
       axi_rdata <= image.beat(b.address, b.generation, b.beat);
     end
+  endtask
+
+  task automatic take_beat();
+    beats++;
+    if (shown_stray) begin
+      stray_id = -1;
+    end else begin
+      automatic int i = find_burst(shown_id);
+      bursts[i].beat++;
+      bursts[i].ready_at = cycle + (rng.range(99) < gap_percent ? rng.range(4, 1) : 0);
+      if (bursts[i].beat == WINDOW_BEATS) begin
+        busy[shown_id] = 0;
+        events.push_back('{END, shown_id, bursts[i].address, bursts[i].generation, 0, $realtime});
+        bursts.delete(i);
+      end
+    end
+    showing = 0;
   endtask
 
   initial begin
@@ -101,20 +124,29 @@ module kc_l2_model
     cycle++;
 
     // RESET
-    // The ports must be quiet from the second edge after the pin falls until
-    // the edge after it rises; the L2 itself resets at the first edge.
-    if (!fabric_rst_n || reset_edges > 0) begin
-      if (reset_edges >= 2 && (axi_arvalid || axi_rready))
-        fail($sformatf("fabric reset: arvalid %0d rready %0d at edge %0d after the pin fell", axi_arvalid, axi_rready, reset_edges + 1));
-    end
-    if (!fabric_rst_n) begin
-      if (reset_edges == 0 && showing && axi_rready)
-        $display("%0t: L2 beat of id %0d, rlast %0d, taken at the first edge of a fabric reset, left to the reset", $realtime, shown_id, axi_rlast);
-      reset_edges++;
-      foreach (bursts[i])
-        events.push_back('{ABANDON, bursts[i].id, bursts[i].address, 0, 0, $realtime});
-      if (request_open)
-        events.push_back('{ABANDON, int'(request_id), request_address, 0, request_shown, $realtime});
+    // The ports must be quiet from the third edge after the pin falls until
+    // the first edge after it rises. A beat taken at the edge where the L2
+    // resets has crossed, so it counts, and it ends its burst if it is the last.
+    if (!fabric_rst_n)
+      low_edges++;
+    if (low_edges >= 3 && (axi_arvalid || axi_rready))
+      fail($sformatf("fabric reset: arvalid %0d rready %0d at edge %0d after the pin fell%s", axi_arvalid, axi_rready,
+                     low_edges + fabric_rst_n, fabric_rst_n ? ", first after it rose" : ""));
+    if (!fabric_rst_n && low_edges > reset_lag) begin
+      if (!in_reset) begin
+        if (showing && axi_rready && !shown_stray) begin
+          $display("%0t: L2 beat of id %0d, rlast %0d, taken at edge %0d of a fabric reset", $realtime, shown_id, axi_rlast, low_edges);
+          crossed_beats++;
+          crossed_last += axi_rlast;
+        end
+        if (showing && axi_rready)
+          take_beat();
+        foreach (bursts[i])
+          events.push_back('{ABANDON, bursts[i].id, bursts[i].address, 0, 0, $realtime});
+        if (request_open)
+          events.push_back('{ABANDON, int'(request_id), request_address, 0, request_shown, $realtime});
+      end
+      in_reset = 1;
       bursts.delete();
       foreach (busy[e])
         busy[e] = 0;
@@ -124,10 +156,13 @@ module kc_l2_model
       axi_arready <= 0;
       axi_rvalid <= 0;
     end else begin
-      reset_edges = 0;
+      if (fabric_rst_n) begin
+        low_edges = 0;
+        in_reset = 0;
+      end
 
       // READ ADDRESS CHECKS
-      if (request_open && !(axi_arvalid && axi_araddr == request_address && axi_arid == request_id && axi_arlen == request_length))
+      if (request_open && fabric_rst_n && !(axi_arvalid && axi_araddr == request_address && axi_arid == request_id && axi_arlen == request_length))
         fail($sformatf("arvalid %0d address %h id %0d len %0d changed before arready (shown %h id %0d)",
                        axi_arvalid, axi_araddr, axi_arid, axi_arlen, request_address, request_id));
       if (axi_arvalid) begin
@@ -168,20 +203,7 @@ module kc_l2_model
 
       // READ DATA HANDSHAKE
       if (axi_rvalid && axi_rready) begin
-        beats++;
-        if (shown_stray) begin
-          stray_id = -1;
-        end else begin
-          automatic int i = find_burst(shown_id);
-          bursts[i].beat++;
-          bursts[i].ready_at = cycle + (rng.range(99) < gap_percent ? rng.range(4, 1) : 0);
-          if (bursts[i].beat == WINDOW_BEATS) begin
-            busy[shown_id] = 0;
-            events.push_back('{END, shown_id, bursts[i].address, bursts[i].generation, 0, $realtime});
-            bursts.delete(i);
-          end
-        end
-        showing = 0;
+        take_beat();
         axi_rvalid <= 0;
       end
 

@@ -140,7 +140,6 @@ module lompoc_kc_tb;
   // request checks when the table is not modelled
   bit       fetched [address_t];
   longint   fetched_epoch [address_t];
-  l2_event_t recent_ends [$];
   address_t holder_address [LOCK_ENTRIES] = '{default: '0};
   bit       holder_valid [LOCK_ENTRIES] = '{default: 0};
 
@@ -232,9 +231,6 @@ module lompoc_kc_tb;
         end else if (model.exact) begin
           model.fill_done(ev.id);
         end
-        recent_ends.push_back(ev);
-        while (recent_ends.size() > 0 && recent_ends[0].at < $realtime - 60.0)
-          void'(recent_ends.pop_front());
       end
       ABANDON: begin
         fetched[ev.address] = 0;
@@ -475,14 +471,9 @@ module lompoc_kc_tb;
       drain_end = $realtime;
     end
 
-  // A burst that ended just before a fabric reset may still be filling on
-  // the core side, which then asks for it again.
   // L2 resets with the fabric, so every burst a core reset was draining ends.
   always @(negedge fabric_rst_n)
     if ($realtime > 0.0) begin
-      foreach (recent_ends[i])
-        if (recent_ends[i].at > $realtime - 60.0)
-          fetched[recent_ends[i].address] = 0;
       foreach (old_burst[e])
         old_burst[e] = 0;
       if (old_count > 0)
@@ -648,9 +639,11 @@ module lompoc_kc_tb;
     core_rst_n = 1;
   endtask
 
-  task automatic fabric_reset(int length = 32);
-    @(posedge fabric_clk);
-    #(fabric_period * (0.15 + 0.7 * rng.range(100) / 100.0));
+  task automatic fabric_reset(int length = 32, bit at_once = 0);
+    if (!at_once) begin
+      @(posedge fabric_clk);
+      #(fabric_period * (0.15 + 0.7 * rng.range(100) / 100.0));
+    end
     fabric_rst_n = 0;
     #(fabric_period * length);
     fabric_rst_n = 1;
@@ -1458,6 +1451,8 @@ module lompoc_kc_tb;
   endtask
 
   // FABRIC RESET
+  int crossing_beats [3] = '{1, WINDOW_BEATS / 2, WINDOW_BEATS - 1};
+
   task automatic test_fabric_reset();
     image.error_permille = 20;
     start_run();
@@ -1471,6 +1466,8 @@ module lompoc_kc_tb;
       end else begin
         cycles(rng.range(500, 50));
       end
+      // the L2 takes one more edge to reset in the last rounds
+      l2.reset_lag = round >= 4;
       $display("fabric reset %0d at %0t with %0d bursts outstanding", round, $realtime, l2.bursts.size());
       fabric_reset(round < 3 ? 32 + rng.range(30) : 32);
       l2_normal();
@@ -1479,6 +1476,34 @@ module lompoc_kc_tb;
       send_bundles(1, 2);
       wait_idle();
     end
+
+    // a beat taken at the first or the second edge of the reset, at the
+    // start, middle and end of a lone burst
+    l2.ready_percent = 100;
+    l2.latency_min = 3;
+    l2.latency_max = 3;
+    l2.gap_percent = 0;
+    for (int lag = 0; lag < 2; lag++)
+      foreach (crossing_beats[k]) begin
+        int shown = crossing_beats[k] - lag;
+        int edges = 0;
+        l2.reset_lag = lag;
+        describe(0, 6, region_base(6), 12);
+        fence(0);
+        send_header(0, window(6, k + 4*lag));
+        send_bundles(0, 2);
+        do begin
+          @(posedge fabric_clk);
+          #(fabric_period / 10.0);
+          if (++edges > 2000)
+            stop($sformatf("fabric reset: beat %0d never shown", shown));
+        end while (!(l2.showing && l2.shown_beat == shown && axi_rready));
+        fabric_reset(32, 1);
+        wait_idle(8);
+      end
+    l2.reset_lag = 0;
+    l2_normal();
+    $display("beats taken as the L2 reset: %0d, last beats %0d", l2.crossed_beats, l2.crossed_last);
   endtask
 
   // RESETS
