@@ -81,3 +81,23 @@ By default the target reads the routed netlist, which does not exist yet, and fa
    PASS scan_shift: 16 chains, core_clk 12 (lengths 614 x6, 615 x6), fabric_clk 4 (lengths 543, 544 x3), 715 shift cycles, build/base/out/lompoc_kc.scan.v, 234 s
 
 No bad input has been made that leaves a bit unknown at ``scan_out``. The bench compares with ``!==``, so such a bit counts as wrong.
+
+Testbench checks
+----------------
+
+Three checks added to the bench were seen to fail before they were trusted. The first two failed on mutants of the draw on commit 0cbe4d6, and the third on the unchanged design.
+
+The held-lookup case of ``test=table`` (engine 0 writes a descriptor while engine 1's header waits for an entry, and the window in slot 3 moves from beyond its buffer to inside it) caught mutant 2, where the forwarded descriptor write is stuck at 0 in ``kc_clause_queue``::
+
+   BENCH FAIL expected request id 8 address 01a0758a00 never shown
+
+Traffic after resets with ``test_mode`` high in ``test=resets`` caught mutant 16, whose test-mode pin path in ``kc_reset_sync`` holds the core in reset::
+
+   BENCH FAIL not idle after 30000 cycles (packets 21 0, bundles 1 0, clauses 0 0, due 0 0, bursts 0, clause_ready 00, bundle_ready 00)
+
+The check that every window lost in a fabric reset is requested again with its own ID and address failed on the design while the bench still took a beat at the first edge of the reset as discarded. L2 showed the last beat of ID 7 at that edge, the block completed entry 7 from it and later used the entry for another window::
+
+   10303435: L2 beat of id 7, rlast 1, taken at the first edge of a fabric reset, left to the reset
+   BENCH FAIL request id 7 address 0040338800 after a fabric reset, the lost burst of that entry was for 0020288400
+
+The interface now says that such a window is complete. With the beat counted by the L2 model, the same run passes (commit 741af5c).
