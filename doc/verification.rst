@@ -35,7 +35,8 @@ Checks made in every run
 * The L2 model checks ``axi_arlen`` = 15 (beats per window minus one), window alignment and the 4 KB boundary of every request, that ``axi_araddr``, ``axi_arid`` and ``axi_arlen`` are held with ``axi_arvalid`` until ``axi_arready`` (a fabric reset aside), and that no ID gets a second burst before ``axi_rlast`` of its first.
 * Requests: directed runs (``model.exact``) predict the entry and address of every request from the lock-table model, in order. Random and reset runs check that each request names a window of a header that has not yet issued, and that a window is not fetched again while an entry holds it with no stale mark, eviction or fabric reset in between.
 * After a fabric reset, every burst that L2 abandoned is requested again with its own ID and address, and the run may not go idle before it is. Their order, among themselves and against the fills still queued, is not checked. A second request for the same ID before ``axi_rlast`` fails in the L2 model, and a window fetched twice while held fails the request check above.
-* Every ready and valid output of a domain is low as sampled from the third rising edge after its reset pin falls up to the first edge after the pin rises. Transfers at the first two edges are discarded by the model.
+* L2 resets at the first ``fabric_clk`` edge after the pin falls, or at the second when a run sets ``reset_lag``. A read beat taken at that edge counts as a beat of its burst. If it is the last beat, the burst has ended and its window must not be requested again, so a new request for it fails the request check. A burst that ended before the reset is never let off either.
+* Every ready and valid output of a domain is low as sampled from the third rising edge after its reset pin falls up to the first edge after the pin rises. Other transfers at the first two edges are discarded by the model.
 * After a core reset, every burst that was requested before it must end before a new request is shown.
 * A watchdog stops a run that makes no progress for 40,000 core cycles or passes its cycle limit.
 
@@ -88,7 +89,7 @@ Runs
      - Resets; Core reset alone
      - R8, R9, S1; protocol cases 4 and 5
    * - ``test=fabric_reset``
-     - fabric reset alone in mid-traffic and with bursts outstanding, down to 32 cycles; a miss offered in the first core cycle after the pin rises; every abandoned burst requested again
+     - fabric reset alone in mid-traffic and with bursts outstanding, down to 32 cycles, with L2 resetting one edge late in the last two rounds; a miss offered in the first core cycle after the pin rises; every abandoned burst requested again; then a lone burst whose first, middle or last beat is taken at the first and at the second edge of the reset, each followed by its clause's bundles
      - Resets; Fabric reset alone
      - R7, R9
    * - ``test=fabric_reset +seed=78``
@@ -120,7 +121,7 @@ Results
 Bench
 ~~~~~
 
-Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench``) was run on the bench of commit 0cbe4d6 with the six-slot RTL merged at 17b64be, ``LOCK_ENTRIES`` = 16. It builds the bench in about 150 s on a loaded machine and runs all eleven runs in about 7.6 s.
+Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 4``) was run on the bench of commit 741af5c with the six-slot RTL of 235e760, ``LOCK_ENTRIES`` = 16. Every run passes. It built the bench in about 150 s and ran all eleven runs in 8.8 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -130,39 +131,39 @@ Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench``) was r
      - run time
    * - ``test=workload``
      - pass
-     - 0.36 s
+     - 0.45 s
    * - ``test=conflicts``
      - pass
      - 0.15 s
    * - ``test=table``
      - pass
-     - 0.45 s
+     - 0.30 s
    * - ``test=stale``
      - pass
-     - 0.18 s
+     - 0.20 s
    * - ``test=random +seed=1``
      - pass
-     - 1.5 s
+     - 1.8 s
    * - ``test=random +seed=2 +l2=slow``
      - pass
-     - 1.4 s
+     - 1.7 s
    * - ``test=core_reset``
      - pass
-     - 0.9 s
+     - 0.84 s
    * - ``test=fabric_reset``
-     - fail (a lost window is not requested again, see Misses)
-     - 0.4 s
+     - pass (9 beats taken as L2 reset, 3 of them last beats)
+     - 1.1 s
    * - ``test=fabric_reset +seed=78``
-     - pass
-     - 0.9 s
+     - pass (9 beats taken as L2 reset, 2 of them last beats)
+     - 1.0 s
    * - ``test=resets``
      - pass
-     - 1.3 s
+     - 1.4 s
    * - ``test=protocol``
      - pass
-     - 0.04 s
+     - 0.06 s
 
-With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed, ``test=fabric_reset`` included.
+On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench took a beat at the first edge of a fabric reset as discarded (see Specification points). With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -184,25 +185,28 @@ The four-state run was not repeated on this revision.
 Mutants
 ~~~~~~~
 
-A mutant draw is judged only when every run passes with no mutant on. Because ``test=fabric_reset`` fails, the figures below come from a copy of the sign-off configuration whose design file leaves out that one run (``+test=fabric_reset``), on commit 0cbe4d6. The same draw on the whole run list cannot be judged until that run passes.
+``make function`` on commit 741af5c judged the draw on the whole run list.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - bar
-     - commit 9ab7957, three slots, all runs
-     - commit 0cbe4d6, six slots, without ``test=fabric_reset``
+     - commit 9ab7957, three slots
+     - commit 0cbe4d6, without ``test=fabric_reset``
+     - commit 741af5c, all runs
    * - over all modules
      - 26 of 30
      - 27 of 30
+     - 29 of 30
      - 29 of 30
    * - control logic
      - 14 of 20
      - 18 of 20
      - 17 of 20
+     - 18 of 20
 
-The draw took 404 s and 428 s (``-j 4``, bench build included). Survivors of the first draw and what was done about them:
+Mutants 2 and 16 were caught by cases added for them (``test=table`` and the test-mode traffic of ``test=resets``). Mutant 92, which moves the fabric side of ``kc_reset_handshake`` from clear to release one state early, is now caught by ``test=fabric_reset +seed=78``: in the sweep at the end of the run the last beat is taken at the second edge of the reset, and the block asks for that complete window again. The survivors of the draw on 741af5c are:
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +215,6 @@ The draw took 404 s and 428 s (``-j 4``, bench build included). Survivors of the
    * - mutant
      - change
      - answer
-   * - 2
-     - ``kc_clause_queue``: the descriptor write that is forwarded into the size of window slot 3 of engine 1's header at the search port, stuck at 0
-     - caught by ``test=table``: engine 0 writes a descriptor while engine 1's header waits for an entry, and the held window moves from beyond to inside its buffer
-   * - 16
-     - ``kc_reset_sync``: the pin path of test mode stuck in reset
-     - caught by ``test=resets``: traffic after resets in test mode
    * - 10
      - ``kc_clock_gate``: test enable inverted at the read clock gate of copy 0, bank 3
      - survives; the macro's own read enable holds its data whenever the gate is open without cause, so no input can tell
@@ -227,25 +225,24 @@ The draw took 404 s and 428 s (``-j 4``, bench build included). Survivors of the
      - ``kc_reset_handshake``, core side: a new request entered while the fabric still acknowledges
      - survives; see Misses
 
-Mutant 92 (fabric side of ``kc_reset_handshake``, the move from clear to release) is not among the survivors of the first draw, but survives the second, which leaves ``test=fabric_reset`` out.
-
 Coverage
 ~~~~~~~~
 
-Coverage (``--only coverage``) on commit 0cbe4d6, with the same configuration copy as the mutants, gives 417 of 417 lines (100%) and 168 of 168 branches (100%) against a bar of 90%. No exclusion is needed. Like the mutants, coverage is not judged on the whole run list while ``test=fabric_reset`` fails.
+Coverage in the same ``make function`` run (commit 741af5c, all runs) gives 417 of 417 lines (100%) and 168 of 168 branches (100%) against a bar of 90%. No exclusion is needed.
 
 Run time
 ~~~~~~~~
 
-``make function`` runs lock, design, bench, mutants and coverage in one sign-off run with ``-j 4``. With the configuration copy above, where every run passes and all three groups run to the end, it took 8 min 55 s wall on a shared machine (bench 346 s, coverage 346 s and mutants 533 s, partly in parallel). On the whole run list it stops after 5 min 25 s, because mutants and coverage end at the failing run.
+``make function`` runs lock, design, bench, mutants and coverage in one sign-off run with ``-j 4``. On commit 741af5c it took 10 min 26 s wall on a shared machine (bench 284 s, coverage 285 s and mutants 622 s, partly in parallel). With the flow part of CI at about 11 minutes, this leaves CI a little over its aim of 20 minutes.
 
 Misses
 ~~~~~~
 
-* ``test=fabric_reset`` fails with the six-slot RTL. At the first ``fabric_clk`` edge after ``fabric_rst_n`` falls (10,303 ns), L2 shows the last beat of ID 7 with ``axi_rlast`` and ``axi_rready`` is still high. The interface (Resets) discards a transfer taken at that edge, so L2 abandons the burst. The block instead completes entry 7 from that beat, never requests it again, and later reuses entry 7 for another window. The interface (Fabric reset alone) asks for every window that was filling to be requested again. The operands stay correct, because L2 showed the right data. Earlier transfers at that edge (IDs 7 and 11, without ``axi_rlast``) were harmless, because those windows were requested again.
 * Mutant 90 gives the fabric side one more cycle of running after the core's reset flag arrives. A request could then be shown a cycle later after a core reset. The interface gives no bound on when the AXI side stops after ``core_rst_n`` falls, so the bench counts every request shown up to 12 ns after the fall as old, and this mutant stays inside that window.
 * Mutant 95 lets the core side of the reset handshake start a new request while the fabric side still acknowledges the last one. Back-to-back core resets with gaps of 1 to 12 cycles reach that state, but the difference stays inside the crossing and only moves the end of the handshake by a cycle, which the interface does not bound either.
 * Mutant 10 is equivalent at the ports (see above).
+
+No run fails on commit 741af5c.
 
 Failures that were the bench's own are not misses. Until the L2 model's list of ready bursts was cleared on every beat, the list was a static block variable that only grew. The model could then pick an index past the end and show a beat for ID 0 with an error response, which took one beat from entry 0's real burst. Runs of that bench showed a refill of entry 0 shifted by one beat, a zero read from entry 0, and clauses that never issued. None of these is seen with the corrected model. The first version of the held-lookup case in ``test=table`` also failed on its own: the lock-table model orders releases close in time by engine, not by entry, so the two engines now release apart in that case and in the full-table case before it.
 
@@ -260,8 +257,8 @@ The bench had to take a reading where the interface specification is open. Each 
 * Misses of one header are allocated in slot order.
 * ``seqN_bundle_ready`` may be high in the last cycle a bundle waits in the skid register ("ready then falls for the following cycle"), although the skid register is not yet empty in that cycle.
 * A stale entry becomes free some cycles after its last lock goes, so directed cases keep a lookup away from a free by at least the length of a fence.
-* A request shown up to 12 ns after the core reset pin falls counts as old and must be drained. A burst that ended up to 60 ns before a fabric reset may be requested again.
-* A beat that L2 shows at the first ``fabric_clk`` edge after ``fabric_rst_n`` falls is taken as discarded, and its burst as abandoned, because the interface discards a transfer at the first or second edge after the pin falls.
+* A request shown up to 12 ns after the core reset pin falls counts as old and must be drained.
+* A read beat taken at the first or second ``fabric_clk`` edge after ``fabric_rst_n`` falls reaches its window, and a burst whose last beat was taken by then has ended (interface, Resets and Fabric reset alone). Beats taken before the pin fell are in the response FIFO ahead of it, so a burst that ended before the reset may not be requested again either. The bench of commit 0cbe4d6 read the Resets section as it stood then, took such a beat as discarded and its burst as abandoned, and let off any burst that ended up to 60 ns before the reset.
 * ``aluN_operand`` is not checked for holding its value across a core reset, until the first bundle after it.
 * Whether an error beat of an abandoned burst still zeroes the window after a fabric reset is not said. The bench gives an address the same error beats on every fetch, so it does not test this.
 * ``scan_out`` has no meaning in functional mode and is not checked.

@@ -101,3 +101,8 @@ The check that every window lost in a fabric reset is requested again with its o
    BENCH FAIL request id 7 address 0040338800 after a fabric reset, the lost burst of that entry was for 0020288400
 
 The interface now says that such a window is complete. With the beat counted by the L2 model, the same run passes (commit 741af5c).
+
+The counted beat was then seen to fail on a bad design. Mutant 92 of the draw on commit 741af5c moves the fabric side of the reset handshake from clear to release one state early. In the sweep at the end of ``test=fabric_reset +seed=78`` the last beat of ID 2 is taken at the second edge of the reset, and the mutant asks for that complete window again::
+
+   29384685: L2 beat of id 2, rlast 1, taken at edge 2 of a fabric reset
+   BENCH FAIL request id 2 address 00c03a8c00 at 29439000 for a window already held
