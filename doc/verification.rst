@@ -93,7 +93,7 @@ Runs
      - Resets; Fabric reset alone
      - R7, R9
    * - ``test=fabric_reset +seed=78``
-     - the same with other traffic (see Misses)
+     - the same with other traffic, kept for the window it once showed fetched twice (see Misses)
      - Resets; Fabric reset alone
      - R7
    * - ``test=resets``
