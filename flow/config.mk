@@ -87,7 +87,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PROJECT_SDC = $(PROJECT_DIR)/constraints/lompoc_kc.sdc
 export MACRO_CLOCK_EARLY_PS = 60
-export HOLD_SLACK_MARGIN = 10
+# The SDC's 8 ps hold uncertainty is the only hold margin.
+export HOLD_SLACK_MARGIN = 0
+export HOLD_BUFFER_PERCENT = 10
+# The first routed pass (run base-05) skips setup repair after the tree and
+# after global routing: with the lock table's clock-gate enables late, the
+# repair after the tree took 35 minutes to reach +0.2 ps.
+export CTS_SETUP_ITERATIONS = 0
+
+# GLOBAL ROUTE
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

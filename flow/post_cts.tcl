@@ -10,7 +10,15 @@ source $::env(FLOW_DIR)/macro_clock_taps.tcl
 # REPAIR
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing_helper
+if {$::env(CTS_SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
+    orfs_write_db $::env(RESULTS_DIR)/4_2_setup.odb
+}
+
+# Most hold misses are scan links and input ports into gated registers.
+# Past about a tenth of the cells in new buffers the repair stops gaining,
+# so it is capped there.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/global_connect.tcl
