@@ -9,6 +9,7 @@ module lompoc_kc_tb;
   logic fabric_clk = 0;
   logic core_rst_n = 0;
   logic fabric_rst_n = 0;
+  logic test_mode = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -82,7 +83,7 @@ module lompoc_kc_tb;
     .axi_rresp          (axi_rresp),
     .axi_rlast          (axi_rlast),
     .scan_en            (1'b0),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_in            ('0),
     .scan_out           (scan_out)
   );
@@ -139,7 +140,6 @@ module lompoc_kc_tb;
   // request checks when the table is not modelled
   bit       fetched [address_t];
   longint   fetched_epoch [address_t];
-  l2_event_t recent_ends [$];
   address_t holder_address [LOCK_ENTRIES] = '{default: '0};
   bit       holder_valid [LOCK_ENTRIES] = '{default: 0};
 
@@ -231,9 +231,6 @@ module lompoc_kc_tb;
         end else if (model.exact) begin
           model.fill_done(ev.id);
         end
-        recent_ends.push_back(ev);
-        while (recent_ends.size() > 0 && recent_ends[0].at < $realtime - 60.0)
-          void'(recent_ends.pop_front());
       end
       ABANDON: begin
         fetched[ev.address] = 0;
@@ -474,14 +471,9 @@ module lompoc_kc_tb;
       drain_end = $realtime;
     end
 
-  // A burst that ended just before a fabric reset may still be filling on
-  // the core side, which then asks for it again.
   // L2 resets with the fabric, so every burst a core reset was draining ends.
   always @(negedge fabric_rst_n)
     if ($realtime > 0.0) begin
-      foreach (recent_ends[i])
-        if (recent_ends[i].at > $realtime - 60.0)
-          fetched[recent_ends[i].address] = 0;
       foreach (old_burst[e])
         old_burst[e] = 0;
       if (old_count > 0)
@@ -647,9 +639,11 @@ module lompoc_kc_tb;
     core_rst_n = 1;
   endtask
 
-  task automatic fabric_reset(int length = 32);
-    @(posedge fabric_clk);
-    #(fabric_period * (0.15 + 0.7 * rng.range(100) / 100.0));
+  task automatic fabric_reset(int length = 32, bit at_once = 0);
+    if (!at_once) begin
+      @(posedge fabric_clk);
+      #(fabric_period * (0.15 + 0.7 * rng.range(100) / 100.0));
+    end
     fabric_rst_n = 0;
     #(fabric_period * length);
     fabric_rst_n = 1;
@@ -1202,11 +1196,47 @@ module lompoc_kc_tb;
     wait_idle();
     if (model.blocked(1))
       fail("table: the lookup was not released");
+    // The model orders releases by engine within a cycle, so the two
+    // engines release apart before the next case allocates.
     for (int c = 1; c < first_engine_clauses; c++)
       send_bundles(0, 1, 1);
+    wait_idle(4);
     for (int c = first_engine_clauses; c <= LOCK_ENTRIES / 4; c++)
       send_bundles(1, 2, 1);
     wait_idle();
+
+    // a descriptor write that lands while the other engine's lookup waits
+    // for an entry: the waiting window is sized by the new descriptor
+    begin
+      int first_clauses = LOCK_ENTRIES / 8;
+      int second_clauses = LOCK_ENTRIES / 4 - first_clauses;
+      describe(0, 13, region_base(13), 2);
+      fence(0);
+      for (int c = 0; c < first_clauses; c++)
+        send_header(0, window(1, fresh++), window(1, fresh++), window(1, fresh++), window(1, fresh++));
+      wait_idle();
+      for (int c = 0; c < second_clauses; c++)
+        send_header(1, window(1, fresh++), window(1, fresh++), window(1, fresh++), window(1, fresh++));
+      wait_idle();
+      if (model.entries.victim() >= 0)
+        fail("table: the second full-table case left an entry allocatable");
+      send_header(1, window(1, fresh++), no_window(), no_window(), window(13, 5));
+      cycles(100);
+      describe(0, 13, region_base(13), 64);
+      wait_packets_taken();
+      cycles(100);
+      if (!model.blocked(1))
+        fail("table: the model did not hold the lookup behind the descriptor write");
+      send_bundles(0, 1, 1);
+      wait_idle();
+      for (int c = 0; c < second_clauses; c++)
+        send_bundles(1, 1, 1);
+      send_bundle(1, bundle_of(read(3, 5), read(0, 2), read(3, 30), read(3, 7), 0, 1));
+      wait_idle(4);
+      for (int c = 1; c < first_clauses; c++)
+        send_bundles(0, 1, 1);
+      wait_idle();
+    end
 
     // least recently released goes first
     start_run();
@@ -1421,6 +1451,8 @@ module lompoc_kc_tb;
   endtask
 
   // FABRIC RESET
+  int crossing_beats [3] = '{1, WINDOW_BEATS / 2, WINDOW_BEATS - 1};
+
   task automatic test_fabric_reset();
     image.error_permille = 20;
     start_run();
@@ -1434,6 +1466,8 @@ module lompoc_kc_tb;
       end else begin
         cycles(rng.range(500, 50));
       end
+      // the L2 takes one more edge to reset in the last rounds
+      l2.reset_lag = round >= 4;
       $display("fabric reset %0d at %0t with %0d bursts outstanding", round, $realtime, l2.bursts.size());
       fabric_reset(round < 3 ? 32 + rng.range(30) : 32);
       l2_normal();
@@ -1442,6 +1476,34 @@ module lompoc_kc_tb;
       send_bundles(1, 2);
       wait_idle();
     end
+
+    // a beat taken at the first or the second edge of the reset, at the
+    // start, middle and end of a lone burst
+    l2.ready_percent = 100;
+    l2.latency_min = 3;
+    l2.latency_max = 3;
+    l2.gap_percent = 0;
+    for (int lag = 0; lag < 2; lag++)
+      foreach (crossing_beats[k]) begin
+        int shown = crossing_beats[k] - lag;
+        int edges = 0;
+        l2.reset_lag = lag;
+        describe(0, 6, region_base(6), 12);
+        fence(0);
+        send_header(0, window(6, k + 4*lag));
+        send_bundles(0, 2);
+        do begin
+          @(posedge fabric_clk);
+          #(fabric_period / 10.0);
+          if (++edges > 2000)
+            stop($sformatf("fabric reset: beat %0d never shown", shown));
+        end while (!(l2.showing && l2.shown_beat == shown && axi_rready));
+        fabric_reset(32, 1);
+        wait_idle(8);
+      end
+    l2.reset_lag = 0;
+    l2_normal();
+    $display("beats taken as the L2 reset: %0d, last beats %0d", l2.crossed_beats, l2.crossed_last);
   endtask
 
   // RESETS
@@ -1495,6 +1557,39 @@ module lompoc_kc_tb;
         wait_idle(8);
       end
     l2_normal();
+
+    // a second core reset a few cycles after the first, with bursts outstanding
+    for (int gap = 1; gap <= 12; gap++) begin
+      random_traffic(4, 3);
+      l2_slow();
+      while (l2.bursts.size() < 2)
+        @(posedge core_clk);
+      core_reset(32);
+      cycles(gap);
+      core_reset(32);
+      l2_normal();
+      describe_shared(0);
+      random_traffic(4, 3);
+      wait_idle();
+    end
+
+    // test mode: the pins reset the block without their synchronizers
+    wait_idle();
+    test_mode = 1;
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(8, 3);
+      cycles(rng.range(200, 20));
+      case (round)
+        0: both_resets(32, 32);
+        1: core_reset(32);
+        2: fabric_reset(32);
+      endcase
+      if (round != 2)
+        describe_shared(0);
+      random_traffic(8, 3);
+      wait_idle();
+    end
+    test_mode = 0;
   endtask
 
   // PROTOCOL
