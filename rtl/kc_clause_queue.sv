@@ -28,11 +28,12 @@ module kc_clause_queue
   output logic [WINDOWS-1:0][BUFFER_BITS-1:0]   lookup_buffer,
   input  logic [WINDOWS-1:0][SIZE_BITS-1:0]     lookup_size,
   input  logic                                  descriptor_write,
-  input  logic                                  descriptor_offer,  // a write may be granted
+  input  logic                                  descriptor_offer,  // a descriptor packet is held
   input  logic [BUFFER_BITS-1:0]                descriptor_buffer,
   input  logic [SIZE_BITS-1:0]                  descriptor_size,
 
   // PACKET
+  output logic                                  packet_valid,      // held, may still wait
   output logic                                  packet_request,
   output logic [1:0]                            packet_type,
   output logic [TAG_BITS-1:0]                   packet_tag,
@@ -162,7 +163,12 @@ module kc_clause_queue
   assign search_load = (search_next && !search_valid_q) || (search_next && done_by_hits) || (search_next && done_by_allocation && allocate);
 
   // The gate opens whenever a header is waiting, and the late load decides between the new
-  // header and the one held.
+  // header and the one held. In functional mode the gate opens only while a header is waiting, so
+  // the select leaves out search_next and the clause interface reaches only the data pins.
+  logic search_free;
+
+  assign search_free = !search_valid_q || done_by_hits || (done_by_allocation && allocate);
+
   kc_clock_gate u_search_gate (
     .clk         (clk),
     .enable      (search_next),
@@ -171,7 +177,7 @@ module kc_clause_queue
   );
 
   always_ff @(posedge search_clk) begin
-    if (search_load) begin
+    if (search_free) begin
       if (search_queued) begin
         search_header_q <= target_header;
       end else begin
@@ -283,6 +289,7 @@ module kc_clause_queue
   end
 
   // A packet waits until every earlier header of its engine has finished locking.
+  assign packet_valid = packet_valid_q;
   assign packet_request = packet_valid_q && !search_valid_q && !search_queued;
   assign packet_valid_next = packet_accept || (packet_valid_q && !packet_grant);
   assign packet_type = packet_q[1:0];

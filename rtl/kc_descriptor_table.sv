@@ -10,7 +10,7 @@ module kc_descriptor_table
 
   // WRITE
   input  logic                                write_enable,
-  input  logic                                write_offer,     // a write may be granted this cycle
+  input  logic [BUFFERS-1:0]                  write_offer,     // a held packet may write the buffer
   input  logic [BUFFER_BITS-1:0]              write_buffer,
   input  logic [BASE_BITS-1:0]                write_base,
   input  logic [SIZE_BITS-1:0]                write_size,
@@ -29,7 +29,7 @@ module kc_descriptor_table
 
   // DESCRIPTORS
   // The base needs no reset: with a size of 0 every window is beyond its buffer and is never fetched.
-  // The gate opens on the offer, which comes from registered state, and the grant only selects
+  // The gate opens on the offer, which comes from the packet registers, and the grant only selects
   // between the new value and the one held, because the grant is too late for the gate's setup.
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic                 load;
@@ -39,7 +39,7 @@ module kc_descriptor_table
     logic [SIZE_BITS-1:0] size_q;
 
     assign load = rst || (write_enable && write_buffer == BUFFER_BITS'(b));
-    assign offer = rst || (write_offer && write_buffer == BUFFER_BITS'(b));
+    assign offer = rst || write_offer[b];
 
     kc_clock_gate u_gate (
       .clk         (clk),

@@ -57,6 +57,7 @@ module kc_lock_table
   logic [1:0][WINDOWS-1:0]                       lowest_miss;
   logic [1:0]                                    engine_allocation;
   logic [1:0][WINDOWS-1:0][ENTRY_BITS-1:0]       window_entry;
+  logic [1:0]                                    packet_valid;
   logic [1:0]                                    packet_request;
   logic [1:0][1:0]                               packet_type;
   logic [1:0][TAG_BITS-1:0]                      packet_tag;
@@ -68,7 +69,8 @@ module kc_lock_table
   logic [1:0][WINDOWS-1:0][BUFFER_BITS-1:0]      lookup_buffer;
   logic [1:0][WINDOWS-1:0][SIZE_BITS-1:0]        lookup_size;
   logic                                          descriptor_write;
-  logic                                          descriptor_offer;
+  logic                                          descriptor_held;
+  logic [BUFFERS-1:0]                            descriptor_offer;
   logic [TAG_BITS-1:0]                           selected_tag;
   logic [SIZE_BITS-1:0]                          selected_size;
 
@@ -94,9 +96,10 @@ module kc_lock_table
       .lookup_buffer     (lookup_buffer[e]),
       .lookup_size       (lookup_size[e]),
       .descriptor_write  (descriptor_write),
-      .descriptor_offer  (descriptor_offer),
+      .descriptor_offer  (descriptor_held),
       .descriptor_buffer (selected_tag[TAG_BITS-1:WINDOW_INDEX_BITS]),
       .descriptor_size   (selected_size),
+      .packet_valid      (packet_valid[e]),
       .packet_request    (packet_request[e]),
       .packet_type       (packet_type[e]),
       .packet_tag        (packet_tag[e]),
@@ -295,7 +298,23 @@ module kc_lock_table
   assign selected_size = packet_size[packet_engine];
   assign buffer_packet = selected_type != PACKET_INVALIDATE_WINDOW;
   assign descriptor_write = packet_granted && selected_type == PACKET_DESCRIPTOR;
-  assign descriptor_offer = |packet_request && selected_type == PACKET_DESCRIPTOR;
+
+  // DESCRIPTOR OFFER
+  // A descriptor gate opens while either engine holds a descriptor packet for its buffer, also
+  // while the packet still waits behind its headers, so the enable starts at the packet registers.
+  logic [1:0] engine_descriptor;
+
+  assign engine_descriptor[0] = packet_valid[0] && packet_type[0] == PACKET_DESCRIPTOR;
+  assign engine_descriptor[1] = packet_valid[1] && packet_type[1] == PACKET_DESCRIPTOR;
+  assign descriptor_held = |engine_descriptor;
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_descriptor_offer
+    logic [1:0] buffer_equal;
+
+    assign buffer_equal[0] = packet_tag[0][TAG_BITS-1:WINDOW_INDEX_BITS] == BUFFER_BITS'(b);
+    assign buffer_equal[1] = packet_tag[1][TAG_BITS-1:WINDOW_INDEX_BITS] == BUFFER_BITS'(b);
+    assign descriptor_offer[b] = |(engine_descriptor & buffer_equal);
+  end
 
   for (genvar i = 0; i < LOCK_ENTRIES; i++) begin : g_match
     logic buffer_equal;
