@@ -96,7 +96,7 @@ The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry ho
 - Packets (descriptor writes and invalidations) are granted by the same arbiter. In the cycle a packet is granted, no lookup takes effect.
 - Headers of one engine are looked up in order, one at a time. The clause at the search port holds at most four locks while it waits, and every older clause of its engine is fully locked and will run and release. The oldest clause of each engine can therefore always finish locking. The message model checks this rule; no reserve of entries is needed.
 
-The clock gates of the entry tags, the descriptors, the fill request and each engine's search and size registers open on enables taken from registered state. An entry's tag gate opens when an engine with its sizes loaded has a window left to lock and the entry is a possible victim (the lowest free entry, or with none free, any resident entry that is neither stale nor locked). A descriptor's gate opens when the packet that would win the grant is a descriptor write to it, and the search register's gate when a header is waiting. The exact write depends on the search result and the arbiter grant, which come too late for the gate's setup once the clock tree is built, so it only selects between the new value and the held one at the register's input. These gates therefore open in more cycles than they write.
+The clock gates of the entry tags, the descriptors, the fill request and each engine's search and size registers open on enables taken from registered state. An entry's tag gate opens when an engine with its sizes loaded has a window left to lock and the entry is a possible victim (the lowest free entry, or with none free, any resident entry that is neither stale nor locked). A descriptor's gate opens while either engine's packet register holds a descriptor write to it, even one still waiting behind its engine's headers, and an engine's size gate opens while either engine holds a descriptor write. The search register's gate opens when a header is waiting, and the header is written when the search register is free (empty, or done with its header by hits or by the granted allocation). The exact write depends on the search result and the arbiter grant, which come too late for the gate's setup once the clock tree is built, so it only selects between the new value and the held one at the register's input. These gates therefore open in more cycles than they write. With ``scan_en`` low, ``scripts/gate_enable_equiv.sh`` proves the flattened lock table equivalent, register by register, to the same RTL with every gate opened only on the exact write (2,938 points at commit 9ac6792, 838 s).
 
 Clause rate
 ~~~~~~~~~~~
