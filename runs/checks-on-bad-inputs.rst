@@ -106,3 +106,22 @@ The counted beat was then seen to fail on a bad design. Mutant 92 of the draw on
 
    29384685: L2 beat of id 2, rlast 1, taken at edge 2 of a fabric reset
    BENCH FAIL request id 2 address 00c03a8c00 at 29439000 for a window already held
+
+Gate enable proof
+-----------------
+
+``scripts/gate_enable_equiv.sh`` was run on a copy of the RTL in the build folder in which bit 0 of every entry tag loads when the entry is not written and holds when it is (the hold select of that bit inverted in ``kc_lock_table``). The reference was the default, the merge base with main (c6bc1d7).
+
+The full proof is too slow to fail. The induction step failed at depths 1 to 4, after which yosys tries the 2,358 points one at a time. It had tried 1,293 of them, seven tag bits among them, when the 1,500 s limit stopped it, and the script failed on the time-out::
+
+   Trying to prove $equiv for \g_entry[7].tag_q [0]: failed.
+   FAIL: no result within 1500 s
+
+The bounded form of the same script (``EQUIV_DEPTH=8``) compares the outputs for eight cycles from a common all-zero state, and it found the mutant in 25 s::
+
+   SAT proof finished - model found: FAIL!
+   FAIL: bounded check of 8 cycles, yosys exit 1 after 25 s
+
+On the unchanged RTL at commit 9ac6792 the full proof passes in 838 s (``Of those cells 2938 are proven and 0 are unproven``).
+
+The bounded form was not seen to pass. On the unchanged RTL the eight-cycle check had not finished after 14 minutes and was stopped. Its failure on the mutant is a real difference, because the full proof shows that the unchanged RTL keeps every register and output equal from any common state.
