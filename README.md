@@ -2,26 +2,32 @@
 
 Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two SIMD engines, holds 512 vec4 constants in two copies of four banks (16 `fakeregfile_128x64` macros), locks the constant-buffer windows that each clause names in a shared lock table of 16 entries, and fetches missing windows from L2 over an AXI4 read port on an asynchronous fabric clock. Each engine takes one bundle of four reads per clock and delivers fifteen 32-bit operands six cycles later. The block is built flat in ASAP7 with OpenROAD-flow-scripts at 1.0 GHz on `core_clk` (SS, 0.63 V, 100 C, 5% OCV) and 800 MHz on `fabric_clk`.
 
-![placed layout of the base revision, run base-04](runs/base-04-placed.png)
+![placed layout of the base revision, run base-05](runs/base-05-placed.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through detailed placement exist for both revisions; neither has been routed, so no full `signoff` run exists. See "Closed and open" below.
+**Status: not signed off.** The base revision has been through the clock tree and global routing (run base-05); detailed routing, the GDS and the first whole `signoff` run are not done. See "Closed and open" below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| reads per clock, conflict-free | 8.0 | 7.462 (8.000 on clauses of 32 to 64 bundles, 6.992 on clauses of 1 to 4) | `signoff --only lock,design,bench`, `+test=workload`, commit e4bc375 |
+| reads per clock, conflict-free | 8.0 | 8.000 (8.000 on long clauses and on clauses of 1 to 4 bundles) | `signoff --only lock,design,bench`, `+test=workload`, commit 741af5c |
 | request-to-operand latency | at most 6 cycles | 6 | same run |
-| bench runs passing on the RTL | all | 9 of 11 (both `fabric_reset` runs open) | same run |
-| cells (synthesis) | about 50,000 | 51,661 at 16 entries (9,621 flip-flops) | run base-02; the choice of size in runs/lock_entries.rst |
-| starting utilization, base | 43% | 42.95% (core 234.576 x 118.800 um, strip 6 steps of 2.16 um for 48.21%) | run base-04, commit 6f22a4b |
-| placed setup slack, core_clk | -50 ps or better | +75.6 ps (ideal clocks, SS, 5% OCV) | run base-04, commit 6f22a4b |
-| placed setup slack, fabric_clk | -50 ps or better | +95.1 ps (ideal clocks, SS, 5% OCV) | run base-04, commit 6f22a4b |
-| global-route overflow after placement | 0 | 0 | run base-04, commit 6f22a4b |
-| SLVT share | at most 28% of cells | 10.0% after placement | run base-04, commit 6f22a4b |
-| starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02, commit 6f22a4b |
-| placed setup slack, reduced | -50 ps or better | +79.4 ps core, +134.0 ps fabric | run reduced-02, commit 6f22a4b |
-| setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
+| bench runs passing on the RTL | all | 11 of 11 | same run; `.ci/run` at c6bc1d7 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `make function`, commit 741af5c |
+| line and branch coverage | 90% | 100% (417 lines, 168 branches) | same run |
+| cells (synthesis) | about 50,000 | 54,751 with six clause slots (10,351 flip-flops); 56,601 with the early clock-gate enables | runs/lock_entries.rst; RTL 9ac6792 |
+| starting utilization, base | 43% | 42.95% (core 239.760 x 120.960 um, 56 steps of 2.16 um; strip 6 steps for 48.10%) | run base-05, RTL 235e760 |
+| placed setup slack, ideal clocks | -50 ps or better | +66.6 ps core_clk, +95.9 ps fabric_clk (SS, 5% OCV) | run base-05 |
+| global-route overflow | 0 | 0 after placement and after the clock tree | run base-05 |
+| SLVT share | at most 28% of cells | 12.86% after placement | run base-05 |
+| setup slack after the tree, estimated wires | 0 | -96.2 ps core_clk (setup repair skipped in this pass), TNS -1.07 ns | run base-05, flow c6bc1d7 |
+| setup slack at global route | 0 | -137.1 ps core_clk (lock-table clock-gate enables), +12.4 ps fabric_clk | run base-05 |
+| hold slack after the tree / at global route | 0 | -0.1 ps / -37.2 ps (scan links) | run base-05 |
+| macro clock pins ahead of the register mean | about 60 ps | 46 to 91 ps | run base-05 |
+| starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02 (three-slot RTL), commit 6f22a4b |
+| detailed routing, DRC, LVS, IR drop, power, timing with parasitics | sign-off | not run | |
+
+Figures of run base-05 come from the RTL of commit 235e760. The RTL has since changed once, to move the lock table's clock-gate enables early (9ac6792, proved equivalent to the earlier lock table by `scripts/gate_enable_equiv.sh`), so the next run starts from that.
 
 ## Using it
 
@@ -29,11 +35,13 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: lint, the four-state simulation, `signoff` lock, design and bench, the flow through global placement with its gate, `signoff --early` and the floorplan and scan checks |
+| `make ci` | the landing checks, as `.ci/run` calls them: lint, the four-state simulation, `signoff` lock, design, bench, mutants and coverage, the flow through global placement with its gate, `signoff --early` and the floorplan and scan checks |
 | `make bench` | `signoff run signoff/lompoc_kc.toml --only lock,design,bench` |
 | `make model` | the two Murphi models of the lock-table protocol |
-| `make synth`, `floorplan`, `gp`, `place` | the flow stages; `REVISION=reduced` for the reduced revision |
-| `make signoff` | the full sign-off of the revision |
+| `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
+| `make views` | the hand-off views (netlist, DEF, LEF, SPEF, Liberty for each corner, SDC, GDS) from the final database |
+| `make scan-shift` | the scan shift simulation through all 16 chains of the final netlist |
+| `make signoff` | the whole flow to GDS and the views, then `signoff` and the project's own checks; fails on any failure |
 
 The test command of CI is `bash .ci/run`.
 
@@ -52,18 +60,22 @@ Figures above come from the runs named in the table; the README was last brought
 
 Closed:
 
-- the interface specification, the plan, and the review table with the second set of review cases;
-- the RTL of every unit at full size, with `LOCK_ENTRIES` = 16 set from measured synthesis counts (runs/lock_entries.rst);
-- the reference model and the self-checking testbench with ten runs, and the four-state Icarus check;
-- constraints by mode (one SDC for the flow, `func` and `shift` for sign-off), the floorplan, macro and pin placement, power grid, scan swap and chain stitching, and placement of both revisions at the real clocks with setup met (runs base-04 and reduced-02);
+- the interface specification, the plan, and the review table, with finding M1 (short clauses held below the bundle rate by three clause slots; six slots now);
+- the RTL of every unit at full size, `LOCK_ENTRIES` = 16 from measured synthesis counts (runs/lock_entries.rst), six clause slots per engine;
+- the reference model and the self-checking testbench: all eleven runs pass, the workload gives 8.0 reads per clock at 6 cycles, mutants and coverage meet their bars and run in CI (`make function`);
+- the four-state Icarus check; the scan shift simulation through all 16 chains of the stitched netlist (`make scan-shift`);
+- constraints by mode, floorplan, macro and pin placement, power grid, scan swap and stitching, placement at the real clocks with setup met (run base-05);
+- the clock-tree hooks: the SDC read again with the tree built, macro clock gates split and tapped early from the register tree (runs/base-05-first-routed-pass.rst);
+- the crossings list and the structure allowances in the sign-off configuration (crossings passes on the placed netlist);
 - the two Murphi models of the lock-table protocol (`make model`, doc/protocol.rst);
-- `signoff --early` on the placed database passes its checks (lock, sdc, constrained, exceptions, taps).
+- `signoff --early` on the placed database passes its checks.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- the bench: see signoff/pending for the runs that fail on the RTL; mutants join CI once every run passes, and coverage at RTL freeze;
-- throughput on short clauses: the workload measures 8.0 reads per clock on long clauses, and less on clauses of one to four bundles, because three clause slots turn over more slowly than such clauses run (the figure is in signoff/pending);
-- the clock tree, routing, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC); a trial tree with the stock repair showed that the SDC must be read again after the tree (runs/base-trial-cts.rst);
-- every sign-off check after placement (timing with parasitics in both modes, power, IR drop, DRC, LVS, crossings, equivalence, gate-level simulation);
-- the scan shift simulation through every chain;
-- the reduced revision beyond placement.
+- setup after the tree: the lock table's clock-gate enables missed by up to 137 ps at global route in run base-05; the RTL change that moves them early (9ac6792) is not yet through the flow, and setup repair after the tree is switched off in `flow/config.mk` for that pass;
+- hold at global route (-37 ps on scan links) and registers on port paths behind clock gates, whose clock comes later than the mean arrival;
+- detailed routing, the final database and GDS, the hand-off views from them (`make views` has run only on an unrouted database), and the first whole `signoff` run with `make signoff`;
+- gate-level simulation, equivalence, power, IR drop, DRC and LVS, which all need the routed layout;
+- RTL freeze, which follows the routed sign-off run;
+- the reduced revision beyond placement (it was placed with the three-slot RTL and must start again from the frozen netlist);
+- the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells; the size check is therefore looser than the requirement.
