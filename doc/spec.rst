@@ -176,7 +176,7 @@ The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typica
 - These 32 gates are kept off the clock net while the tree is built. The tree builder would otherwise give them a macro tree of their own and balance them to the registers.
 - After the tree is built, each gate is connected to the tree net whose arrival, with the wire and the gate's delay, brings its macro pins about 60 ps ahead of the mean register arrival (``MACRO_CLOCK_EARLY_PS``). A gate whose pins still come late moves one level up the tree, for up to three rounds.
 
-Stage 3 (address to the macro) and stage 4 (macro data to the read-port registers) both have the setup margin for this. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
+This takes the same time from stage 3 (address to the macro) and gives it to stage 4 (macro data to the read-port registers); at global route in run base-05 the macro inputs kept 161 ps of setup slack and the paths from the macros 651 ps, while hold at the macro write-data inputs was still 20 ps short at FF. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
 
 Resets
 ------

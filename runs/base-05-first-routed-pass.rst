@@ -61,7 +61,7 @@ Global routing ended with no overflow (30.8% of the M2 to M7 resources, M2 the f
    worst slack min -37.2
    tns max -13393.6
 
-The worst setup endpoints are the same clock-gate enables (descriptor gates -137 ps, a queue's size gate -137 ps, tag gates -113 ps, the front end's skid gate -102 ps); the fabric clock meets setup by 12.4 ps (``rready_q``). The hold misses are scan links into the read-port registers (-30 ps) and the response FIFO (-7 ps), which the routed wires made shorter than the placement estimate.
+The worst setup endpoints are the same clock-gate enables (descriptor gates -137 ps, a queue's size gate -137 ps, tag gates -113 ps, the front end's skid gate -102 ps); the fabric clock meets setup by 12.4 ps (``rready_q``). At the macros, inputs keep 161 ps of setup slack and the paths from the read data 651 ps, so the early clock costs nothing there; hold at the write-data inputs of ``u_copy1`` bank 2 is 20 ps short at FF. The other hold misses are scan links into the read-port registers (-30 ps) and the response FIFO (-7 ps), which the routed wires made shorter than the placement estimate.
 
 Detailed routing was still in its first pass when this record was written (about 25,000 violations at 80% of the first iteration, 45 minutes in on eight threads, 22 GB), so the final stage, the GDS and the sign-off run are not part of this record.
 
