@@ -7,3 +7,4 @@ base-04,6f22a4b,place,75.6,95.1,0.0,-0.0,0,n/a,7969.4,44.72,52692
 reduced-02,6f22a4b,place,79.4,134.0,0.0,-0.0,0,n/a,7980.9,50.25,52835
 base-05,235e760,place,66.6,95.9,0.0,-0.0,0,n/a,8482.7,44.75,55922
 base-05,235e760,global route,-137.1,12.4,-13393.6,-37.2,0,n/a,n/a,n/a,n/a
+base-06,9ac6792,clock tree (stopped in repair),-16.0,n/a,-201.6,n/a,0,n/a,8604.3,44.68,57389
