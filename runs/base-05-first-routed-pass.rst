@@ -63,7 +63,14 @@ Global routing ended with no overflow (30.8% of the M2 to M7 resources, M2 the f
 
 The worst setup endpoints are the same clock-gate enables (descriptor gates -137 ps, a queue's size gate -137 ps, tag gates -113 ps, the front end's skid gate -102 ps); the fabric clock meets setup by 12.4 ps (``rready_q``). At the macros, inputs keep 161 ps of setup slack and the paths from the read data 651 ps, so the early clock costs nothing there; hold at the write-data inputs of ``u_copy1`` bank 2 is 20 ps short at FF. The other hold misses are scan links into the read-port registers (-30 ps) and the response FIFO (-7 ps), which the routed wires made shorter than the placement estimate.
 
-Detailed routing was still in its first pass when this record was written (about 25,000 violations at 80% of the first iteration, 45 minutes in on eight threads, 22 GB), so the final stage, the GDS and the sign-off run are not part of this record.
+Detailed routing did not finish in the session, so the final stage, the GDS and the sign-off run are not part of this record. Its progress on eight threads (22 GB)::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 31235 violations.      (about 52 minutes)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 80% with 16448 violations.       (about 60 minutes more)
+
+The markers of the router were not read, since its report is written only at the end. The next routed run should read them at the first iteration's end, and cut the router's work where they cluster (pin access at the scan flip-flops and the macro pins is the first suspect), rather than wait.
 
 What follows
 ------------

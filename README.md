@@ -24,6 +24,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 | setup slack at global route | 0 | -137.1 ps core_clk (lock-table clock-gate enables), +12.4 ps fabric_clk | run base-05 |
 | hold slack after the tree / at global route | 0 | -0.1 ps / -37.2 ps (scan links) | run base-05 |
 | macro clock pins ahead of the register mean | about 60 ps | 46 to 91 ps | run base-05 |
+| setup after the tree with the early gate enables | 0 | -49.5 ps before repair, -16.0 ps after 190 repair iterations (stopped) | run base-06, RTL 9ac6792 |
 | starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02 (three-slot RTL), commit 6f22a4b |
 | detailed routing, DRC, LVS, IR drop, power, timing with parasitics | sign-off | not run | |
 
@@ -72,9 +73,9 @@ Closed:
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- setup after the tree: the lock table's clock-gate enables missed by up to 137 ps at global route in run base-05; the RTL change that moves them early (9ac6792) is not yet through the flow, and setup repair after the tree is switched off in `flow/config.mk` for that pass;
+- setup after the tree: the lock table's clock-gate enables missed by up to 137 ps at global route in run base-05; with the RTL change that moves them early (9ac6792), run base-06 starts at -49.5 ps on the gated registers' load selects and its repair had reached -16.0 ps when the session ended; setup repair after the tree is still switched off in `flow/config.mk`;
 - hold at global route (-37 ps on scan links) and registers on port paths behind clock gates, whose clock comes later than the mean arrival;
-- detailed routing, the final database and GDS, the hand-off views from them (`make views` has run only on an unrouted database), and the first whole `signoff` run with `make signoff`;
+- detailed routing (run base-05 was in its second router iteration with 16,448 markers when the session ended), the final database and GDS, the hand-off views from them (`make views` has run only on an unrouted database), and the first whole `signoff` run with `make signoff`;
 - gate-level simulation, equivalence, power, IR drop, DRC and LVS, which all need the routed layout;
 - RTL freeze, which follows the routed sign-off run;
 - the reduced revision beyond placement (it was placed with the three-slot RTL and must start again from the frozen netlist);
