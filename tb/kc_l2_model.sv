@@ -53,9 +53,9 @@ module kc_l2_model
   bit        shown_stray = 0;
   bit        request_open = 0; // arvalid seen without a handshake yet
   realtime   request_shown = 0.0;
-  logic [AXI_ADDR_BITS-1:0] request_address;
-  logic [ENTRY_BITS-1:0]    request_id;
-  logic [7:0]               request_length;
+  logic [AXI_ADDR_BITS-1:0] request_address = '0;
+  logic [ENTRY_BITS-1:0]    request_id = '0;
+  logic [7:0]               request_length = '0;
   int        holding = 0;
   bit        hold_armed = 0;
   longint    beats = 0;

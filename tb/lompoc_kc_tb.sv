@@ -29,12 +29,12 @@ module lompoc_kc_tb;
   bit      trace = 0;
 
   // DESIGN
-  logic [1:0]                clause_valid;
+  logic [1:0]                clause_valid = '0;
   logic [1:0]                clause_ready;
-  logic [CLAUSE_BITS-1:0]    clause_data [2];
-  logic [1:0]                bundle_valid;
+  logic [CLAUSE_BITS-1:0]    clause_data [2] = '{default: '0};
+  logic [1:0]                bundle_valid = '0;
   logic [1:0]                bundle_ready;
-  logic [BUNDLE_BITS-1:0]    bundle_data [2];
+  logic [BUNDLE_BITS-1:0]    bundle_data [2] = '{default: '0};
   logic [OPERAND_BITS-1:0]   operand [2];
   logic [1:0]                operand_valid;
   logic                      axi_arvalid;
@@ -123,6 +123,7 @@ module lompoc_kc_tb;
   longint   cycle = 0;
   int       core_low_edges = 0;     // edges seen with the core pin low
   int       core_high_edges = 1000;  // edges since the core pin rose
+  bit       core_reset_acted = 0;    // the core outputs are judged from here on
   bit       delivered [2] = '{0, 0};
   operand_t last_operand [2] = '{'0, '0};
   longint   progress_cycle = 0;
@@ -301,6 +302,11 @@ module lompoc_kc_tb;
     quiet_check = core_low_edges >= 3 || (core_rst_n && core_high_edges == 0 && core_low_edges >= 2);
     discard = !core_rst_n;
 
+    // The flip-flops power up in any state, so the core outputs are judged
+    // only once the first reset has held them low.
+    if (quiet_check)
+      core_reset_acted = 1;
+
     // L2 events
     while (l2.events.size() > 0) begin
       automatic l2_event_t ev = l2.events.pop_front();
@@ -318,43 +324,44 @@ module lompoc_kc_tb;
                          e, clause_ready[e], bundle_ready[e], operand_valid[e], core_low_edges));
 
     // operands
-    for (int e = 0; e < 2; e++) begin
-      automatic bit due = model.deliveries[e].size() > 0 && model.deliveries[e][0].due == cycle;
-      if (model.deliveries[e].size() > 0 && model.deliveries[e][0].due < cycle)
-        fail($sformatf("engine %0d bundle %0d overdue", e, model.deliveries[e][0].number));
-      if (core_low_edges == 2 && !operand_valid[e] && due) begin
-        void'(model.deliveries[e].pop_front());
-        due = 0;
+    if (core_reset_acted)
+      for (int e = 0; e < 2; e++) begin
+        automatic bit due = model.deliveries[e].size() > 0 && model.deliveries[e][0].due == cycle;
+        if (model.deliveries[e].size() > 0 && model.deliveries[e][0].due < cycle)
+          fail($sformatf("engine %0d bundle %0d overdue", e, model.deliveries[e][0].number));
+        if (core_low_edges == 2 && !operand_valid[e] && due) begin
+          void'(model.deliveries[e].pop_front());
+          due = 0;
+        end
+        if (operand_valid[e] === 1'b1) begin
+          delivery_t d;
+          if (!due)
+            fail($sformatf("engine %0d operand_valid at edge %0d with no bundle due%s", e, cycle,
+                           model.deliveries[e].size() > 0 ? $sformatf(" (next due at %0d)", model.deliveries[e][0].due) : ""));
+          d = model.deliveries[e].pop_front();
+          if (operand[e] !== d.operand && trace)
+            $display("seen     %h\nexpected %h", operand[e], d.operand);
+          if (operand[e] !== d.operand)
+            fail($sformatf("engine %0d bundle %0d at edge %0d: %s", e, d.number, cycle, operand_difference(operand[e], d.operand)));
+          last_operand[e] = operand[e];
+          delivered[e] = 1;
+          operands_seen++;
+          progress_cycle = cycle;
+          if (d.replays == 0 && d.latency > max_clean_latency)
+            max_clean_latency = d.latency;
+          if (measuring)
+            measured_reads += d.reads;
+        end else begin
+          if (operand_valid[e] !== 1'b0)
+            fail($sformatf("engine %0d operand_valid is %b", e, operand_valid[e]));
+          if (due)
+            fail($sformatf("engine %0d bundle %0d due at edge %0d (latency %0d, replays %0d, waited %0d) not delivered",
+                           e, model.deliveries[e][0].number, cycle, model.deliveries[e][0].latency,
+                           model.deliveries[e][0].replays, model.deliveries[e][0].waited));
+          if (delivered[e] && core_low_edges == 0 && operand[e] !== last_operand[e])
+            fail($sformatf("engine %0d operand changed at edge %0d while operand_valid was low", e, cycle));
+        end
       end
-      if (operand_valid[e] === 1'b1) begin
-        delivery_t d;
-        if (!due)
-          fail($sformatf("engine %0d operand_valid at edge %0d with no bundle due%s", e, cycle,
-                         model.deliveries[e].size() > 0 ? $sformatf(" (next due at %0d)", model.deliveries[e][0].due) : ""));
-        d = model.deliveries[e].pop_front();
-        if (operand[e] !== d.operand && trace)
-          $display("seen     %h\nexpected %h", operand[e], d.operand);
-        if (operand[e] !== d.operand)
-          fail($sformatf("engine %0d bundle %0d at edge %0d: %s", e, d.number, cycle, operand_difference(operand[e], d.operand)));
-        last_operand[e] = operand[e];
-        delivered[e] = 1;
-        operands_seen++;
-        progress_cycle = cycle;
-        if (d.replays == 0 && d.latency > max_clean_latency)
-          max_clean_latency = d.latency;
-        if (measuring)
-          measured_reads += d.reads;
-      end else begin
-        if (operand_valid[e] !== 1'b0)
-          fail($sformatf("engine %0d operand_valid is %b", e, operand_valid[e]));
-        if (due)
-          fail($sformatf("engine %0d bundle %0d due at edge %0d (latency %0d, replays %0d, waited %0d) not delivered",
-                         e, model.deliveries[e][0].number, cycle, model.deliveries[e][0].latency,
-                         model.deliveries[e][0].replays, model.deliveries[e][0].waited));
-        if (delivered[e] && core_low_edges == 0 && operand[e] !== last_operand[e])
-          fail($sformatf("engine %0d operand changed at edge %0d while operand_valid was low", e, cycle));
-      end
-    end
     if (measuring)
       measured_cycles++;
 
@@ -1655,8 +1662,6 @@ module lompoc_kc_tb;
     l2.image = image;
     l2.rng = new(3 * seed + 2);
     void'($value$plusargs("exokay_percent=%d", l2.exokay_percent));
-    clause_valid = '0;
-    bundle_valid = '0;
     $display("test %s seed %0d core period %0.3f ns", test, seed, core_period);
     case (test)
       "workload":     test_workload();
