@@ -37,6 +37,7 @@ Checks made in every run
 * After a fabric reset, every burst that L2 abandoned is requested again with its own ID and address, and the run may not go idle before it is. Their order, among themselves and against the fills still queued, is not checked. A second request for the same ID before ``axi_rlast`` fails in the L2 model, and a window fetched twice while held fails the request check above.
 * L2 resets at the first ``fabric_clk`` edge after the pin falls, or at the second when a run sets ``reset_lag``. A read beat taken at that edge counts as a beat of its burst. If it is the last beat, the burst has ended and its window must not be requested again, so a new request for it fails the request check. A burst that ended before the reset is never let off either.
 * Every ready and valid output of a domain is low as sampled from the third rising edge after its reset pin falls up to the first edge after the pin rises. Other transfers at the first two edges are discarded by the model.
+* At power-up both pins are low from time 0 and the flip-flops may start in any state, so no output is judged at the first two edges of its own clock. From the third edge on, every check above applies. The sequencer ports are driven with valid low from time 0.
 * After a core reset, every burst that was requested before it must end before a new request is shown.
 * A watchdog stops a run that makes no progress for 40,000 core cycles or passes its cycle limit.
 
@@ -115,13 +116,18 @@ Four-state simulation
 
 ``scripts/four_state.sh`` runs Icarus (``iverilog -g2012``) on the sources that ``design.json`` lists, with the macro model and ``tests/cells/icg_model.v`` for the clock-gate cell. The small bench ``tests/four_state_tb.sv`` resets both domains with every input at 0, then samples every ready and valid output and ``scan_out`` for 40 core cycles, and fails if any bit is X or Z. ``+bad_reset`` leaves ``core_rst_n`` unknown, which must make the check fail.
 
+Gate-level simulation
+---------------------
+
+Sign-off's ``gatesim`` group runs the bench on a netlist four times per run: from three random starts and from all ones. Each start fills the flip-flops, the macro contents and the bench's variables that have no initial value, so every bench variable that is read before it is first written has a start value. Cells are simulated from their Liberty functions with no delay.
+
 Results
 -------
 
 Bench
 ~~~~~
 
-Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 4``) was run on the bench of commit 741af5c with the six-slot RTL of 235e760, ``LOCK_ENTRIES`` = 16. Every run passes. It built the bench in about 150 s and ran all eleven runs in 8.8 s of simulation.
+Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 4``) was run on the bench of commit ee47b68 with the six-slot RTL of 9ac6792, ``LOCK_ENTRIES`` = 16. Every run passes. The bench group took 177 s, and the eleven runs took 8.9 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -131,39 +137,39 @@ Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 4``) 
      - run time
    * - ``test=workload``
      - pass
-     - 0.45 s
+     - 0.54 s
    * - ``test=conflicts``
      - pass
      - 0.15 s
    * - ``test=table``
      - pass
-     - 0.30 s
+     - 0.31 s
    * - ``test=stale``
      - pass
-     - 0.20 s
+     - 0.23 s
    * - ``test=random +seed=1``
      - pass
-     - 1.8 s
+     - 1.6 s
    * - ``test=random +seed=2 +l2=slow``
      - pass
-     - 1.7 s
+     - 1.3 s
    * - ``test=core_reset``
      - pass
-     - 0.84 s
+     - 0.93 s
    * - ``test=fabric_reset``
      - pass (9 beats taken as L2 reset, 3 of them last beats)
-     - 1.1 s
+     - 1.2 s
    * - ``test=fabric_reset +seed=78``
      - pass (9 beats taken as L2 reset, 2 of them last beats)
-     - 1.0 s
+     - 1.1 s
    * - ``test=resets``
      - pass
-     - 1.4 s
+     - 1.5 s
    * - ``test=protocol``
      - pass
-     - 0.06 s
+     - 0.05 s
 
-On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench took a beat at the first edge of a fabric reset as discarded (see Specification points). With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed.
+The bench of commit 741af5c gave the same results with the RTL of 235e760. On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench took a beat at the first edge of a fabric reset as discarded (see Specification points). With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +179,7 @@ On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench 
      - measured
    * - ``bench_reads_per_clock``
      - at least 8.0
-     - 8.000 (17,496 reads in 2,187 cycles on clauses of 32 to 64 bundles, 17,512 in 2,189 on clauses of 1 to 4)
+     - 8.000 (17,496 reads in 2,187 cycles on clauses of 32 to 64 bundles, 17,512 in 2,189 on clauses of 1 to 4), the same at 741af5c and ee47b68
    * - ``bench_max_latency_cycles``
      - at most 6
      - 6
@@ -182,10 +188,30 @@ With three clause slots (commit 9ab7957) the same run gave 7.462 reads per clock
 
 The four-state run was not repeated on this revision.
 
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lompoc_kc.toml --only gatesim -j 4`` was run with the bench of commit ee47b68 on the synthesized netlist of the base flow, made from the RTL of commit 9ac6792. Every run passes from all four starts on that netlist. The final netlist does not exist yet, so that half of the group fails as missing and was not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs passing on the synthesized netlist
+     - first failure
+   * - commit 043b6fd
+     - 11 of 44 (the third random start only)
+     - ``engine 1 operand_valid at edge 1 with no bundle due`` in ``test=table`` from the first random start
+   * - commit ee47b68
+     - 44 of 44
+     - none
+
+The earlier bench judged ``aluN_operand_valid`` from the first core edge at power-up. The flip-flops behind it start at random and the reset pin reaches the logic through its two-flop synchronizer, so the output may be high as sampled at the first two edges, which the interface allows (interface, Resets). The bench now starts the operand checks at the third edge with the pin low. The group took 330 s wall, and single runs took 0.1 to 5.9 s.
+
 Mutants
 ~~~~~~~
 
-``make function`` on commit 741af5c judged the draw on the whole run list.
+``make function`` on commit 741af5c judged the draw on the whole run list. On commit ee47b68 (RTL of 9ac6792) the draw was judged again with ``signoff run signoff/lompoc_kc.toml --only mutants,coverage -j 4``.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +221,11 @@ Mutants
      - commit 9ab7957, three slots
      - commit 0cbe4d6, without ``test=fabric_reset``
      - commit 741af5c, all runs
+     - commit ee47b68, all runs
    * - over all modules
      - 26 of 30
      - 27 of 30
+     - 29 of 30
      - 29 of 30
      - 29 of 30
    * - control logic
@@ -205,8 +233,9 @@ Mutants
      - 18 of 20
      - 17 of 20
      - 18 of 20
+     - 18 of 20
 
-Mutants 2 and 16 were caught by cases added for them (``test=table`` and the test-mode traffic of ``test=resets``). Mutant 92, which moves the fabric side of ``kc_reset_handshake`` from clear to release one state early, is now caught by ``test=fabric_reset +seed=78``: in the sweep at the end of the run the last beat is taken at the second edge of the reset, and the block asks for that complete window again. The survivors of the draw on 741af5c are:
+Mutants 2 and 16 were caught by cases added for them (``test=table`` and the test-mode traffic of ``test=resets``). Mutant 92, which moves the fabric side of ``kc_reset_handshake`` from clear to release one state early, is now caught by ``test=fabric_reset +seed=78``: in the sweep at the end of the run the last beat is taken at the second edge of the reset, and the block asks for that complete window again. The RTL changes since 741af5c moved the numbers of the draw by one in places, but the survivors are the same three changes. On ee47b68 they are mutants 11, 90 and 96, listed here with their numbers on 741af5c:
 
 .. list-table::
    :header-rows: 1
@@ -215,25 +244,25 @@ Mutants 2 and 16 were caught by cases added for them (``test=table`` and the tes
    * - mutant
      - change
      - answer
-   * - 10
+   * - 10 (11 on ee47b68)
      - ``kc_clock_gate``: test enable inverted at the read clock gate of copy 0, bank 3
      - survives; the macro's own read enable holds its data whenever the gate is open without cause, so no input can tell
    * - 90
      - ``kc_reset_handshake``, fabric side: the core's reset flag left out of ``running``
      - survives; see Misses
-   * - 95
+   * - 95 (96 on ee47b68)
      - ``kc_reset_handshake``, core side: a new request entered while the fabric still acknowledges
      - survives; see Misses
 
 Coverage
 ~~~~~~~~
 
-Coverage in the same ``make function`` run (commit 741af5c, all runs) gives 417 of 417 lines (100%) and 168 of 168 branches (100%) against a bar of 90%. No exclusion is needed.
+Coverage in the same ``make function`` run (commit 741af5c, all runs) gives 417 of 417 lines (100%) and 168 of 168 branches (100%) against a bar of 90%. On commit ee47b68, with the RTL of 9ac6792, it gives 430 of 430 lines and 183 of 183 branches (100% of both). No exclusion is needed.
 
 Run time
 ~~~~~~~~
 
-``make function`` runs lock, design, bench, mutants and coverage in one sign-off run with ``-j 4``. On commit 741af5c it took 10 min 26 s wall on a shared machine (bench 284 s, coverage 285 s and mutants 622 s, partly in parallel). With the flow part of CI at about 11 minutes, this leaves CI a little over its aim of 20 minutes.
+``make function`` runs lock, design, bench, mutants and coverage in one sign-off run with ``-j 4``. On commit 741af5c it took 10 min 26 s wall on a shared machine (bench 284 s, coverage 285 s and mutants 622 s, partly in parallel). With the flow part of CI at about 11 minutes, this leaves CI a little over its aim of 20 minutes. On commit ee47b68 the mutants and coverage groups alone took 534 s and 316 s, run side by side with ``-j 4``.
 
 Misses
 ~~~~~~
@@ -242,7 +271,7 @@ Misses
 * Mutant 95 lets the core side of the reset handshake start a new request while the fabric side still acknowledges the last one. Back-to-back core resets with gaps of 1 to 12 cycles reach that state, but the difference stays inside the crossing and only moves the end of the handshake by a cycle, which the interface does not bound either.
 * Mutant 10 is equivalent at the ports (see above).
 
-No run fails on commit 741af5c.
+No run fails on commit 741af5c. On ee47b68 none fails on the RTL or on the synthesized netlist.
 
 Failures that were the bench's own are not misses. Until the L2 model's list of ready bursts was cleared on every beat, the list was a static block variable that only grew. The model could then pick an index past the end and show a beat for ID 0 with an error response, which took one beat from entry 0's real burst. Runs of that bench showed a refill of entry 0 shifted by one beat, a zero read from entry 0, and clauses that never issued. None of these is seen with the corrected model. The first version of the held-lookup case in ``test=table`` also failed on its own: the lock-table model orders releases close in time by engine, not by entry, so the two engines now release apart in that case and in the full-table case before it.
 
