@@ -67,7 +67,10 @@ export EDGE_PIN_PITCH_TRACKS = 4
 export PIN_GROUP_GAP_TRACKS = 4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At 0.60 the logic packed to 60-77% locally while the east half stayed
+# empty, and detailed routing (run base-05) ended its first pass with 39,334
+# markers, mostly M2 end-of-line keep-outs. At 0.45 it spreads over the core.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 # The placer's own routability estimate reads about 1.25 here while global
 # routing shows no overflow, so its cell inflation only costs time and slack.
@@ -90,12 +93,13 @@ export MACRO_CLOCK_EARLY_PS = 60
 # The SDC's 8 ps hold uncertainty is the only hold margin.
 export HOLD_SLACK_MARGIN = 0
 export HOLD_BUFFER_PERCENT = 10
-# The first routed pass (run base-05) skips setup repair after the tree and
-# after global routing: with the lock table's clock-gate enables late, the
-# repair after the tree took 35 minutes to reach +0.2 ps.
-export CTS_SETUP_ITERATIONS = 0
+# Repair after the tree works on every failing endpoint at both corners,
+# about 14 s an iteration here, so it is capped.
+export CTS_SETUP_ITERATIONS = 50
 
 # GLOBAL ROUTE
+# Timing is repaired after the tree only, since repair on global-route
+# parasitics doubles the stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
