@@ -101,6 +101,7 @@ export CTS_SETUP_ITERATIONS = 50
 # Timing is repaired after the tree only, since repair on global-route
 # parasitics doubles the stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
