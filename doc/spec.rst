@@ -192,6 +192,11 @@ The scan shift simulation (``make scan-shift``) runs the netlist with the platfo
 
 The design is flat, so the flat timing across a hierarchy that a partitioned design needs does not apply.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9ac6792, its last change (the lock table's early clock-gate enables). The routed base revision and the reduced revision are built from it. From here on an RTL change needs a reason from a report, a review finding or a failing test, and the run record that follows it names that reason.
+
 Floorplan
 ---------
 
