@@ -8,3 +8,7 @@ reduced-02,6f22a4b,place,79.4,134.0,0.0,-0.0,0,n/a,7980.9,50.25,52835
 base-05,235e760,place,66.6,95.9,0.0,-0.0,0,n/a,8482.7,44.75,55922
 base-05,235e760,global route,-137.1,12.4,-13393.6,-37.2,0,n/a,n/a,n/a,n/a
 base-06,9ac6792,clock tree (stopped in repair),-16.0,n/a,-201.6,n/a,0,n/a,8604.3,44.68,57389
+base-07,c3700e4,place,-9.7,n/a,-46.5,n/a,n/a,n/a,n/a,42.92,n/a
+base-07,c3700e4,clock tree,+0.7,n/a,0.0,-93.9,n/a,n/a,n/a,n/a,n/a
+base-07,a63939e,global route,-7.1,n/a,-31.3,-56.4,0,n/a,n/a,n/a,n/a
+base-07,c15b74f,detailed route (first pass),n/a,n/a,n/a,n/a,n/a,32833,n/a,n/a,n/a

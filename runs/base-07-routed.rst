@@ -1,0 +1,66 @@
+Routed pass of the base revision with the spread placement
+==========================================================
+
+Run ``base-07`` took the RTL of commit 9ac6792 (unchanged since base-06) from its synthesized and floorplanned database through placement, the clock tree, global and detailed routing, the final stage and the first whole sign-off run. Its flow is that of this record's commit.
+
+Placement
+---------
+
+In run base-05 the placer packed the logic to 60 to 77% in 10 um bins around the west and north while the south-east quarter stayed empty (``PLACE_DENSITY`` = 0.60 against 33% of the free core in cells), and detailed routing ended its first pass with 39,334 markers, most of them M2 end-of-line keep-outs (12,786) and M2 shorts (3,968). At 0.45 the cells spread over the core and no 10 um bin is above 50% after placement.
+
+.. image:: base-07-placed.png
+
+The spread costs setup. With ideal clocks and estimated wires at SS the placed design misses by 9.7 ps (TNS -46.5 ps, lock-table tag registers), where base-06 met by 53.9 ps.
+
+Clock tree
+----------
+
+The tree builder puts the 162 register clock gates of ``core_clk`` on a tree of their own ("Clock net core_clk for macros has 162 sinks") and the 1,087 ungated flip-flops on another, and balances the gates' clock pins, not the registers behind them, against the ungated flip-flops. The two trees share only the clock port. Measured on the tree before repair (SS, estimated wires), the gated groups land from -28 to +45 ps around the ungated registers' mean of 398 ps, and every path between a gated and an ungated register carries 5% OCV on about 350 ps of clock that it doesn't share::
+
+   u_lock_table.g_engine[0].u_queue.search_header_q[15]/CLK   400.8  (launch, late derate)
+   u_lock_table.g_entry[1].tag_q[15]/CLK                       341.0  (capture, early derate)
+
+Setup after the tree started at -131.1 ps (1,127 endpoints) and the capped repair reached +0.1 ps. Hold repair fixed most of 3,026 endpoints with 3,908 buffers but stopped with -93.9 ps (TNS -4.6 ns) on scan links from early gated groups into later registers. A second hold pass on the same database cleared them with 259 more buffers at no setup cost, so the flow now repairs again after global routing (``flow/post_grt.tcl``).
+
+Moving each gate to a tree net nearer the arrival that its registers need (branch ``clock-gate-taps``) narrowed the groups to -30..+22 ps, but setup before repair went from -64 to -74 ps, because the moves did not lengthen the shared path. It is not used.
+
+Global routing
+--------------
+
+Global routing ended with no overflow, 31.6% of the M2 to M7 resources in use (M2 45.7%, M3 42.2%, M4 36.9%), 850,287 um of wire. With global-route parasitics, at SS for setup and FF for hold, before any repair there::
+
+   worst slack max -85.0
+   worst slack min -87.1
+   tns max -4902.7
+
+The worst setup paths run from ``search_valid_q`` of engine 0's queue to its ``window_size_q`` (-85.0 ps), from the front end's ``bundle_slot`` to its skid gate's enable (-80.2 ps) and, on ``fabric_clk``, from ``axi_rid`` to ``rready_q`` (-22.8 ps). So the flow now repairs setup and then hold on global-route parasitics in ``flow/post_grt.tcl``, with incremental global routing and the guides written again. That took the stage from 11 to 63 minutes::
+
+   setup: 330 endpoints, -85.0 ps -> +0.3 ps (132 resized, 11 buffers, 3 clones)
+   hold: 1,730 endpoints, -75.6 ps -> -56.3 ps, TNS -3.5 ns
+   worst slack max -7.1
+   worst slack min -56.4
+   tns max -31.3
+
+Hold repair again stopped with misses left ("Unable to repair all hold violations"), on scan links into the operand registers. A second call clears such misses, as it did after the tree.
+
+Detailed routing
+----------------
+
+The spread placement did not cure the router. Its first pass took 48 minutes on eight threads (23 GB) and left 32,833 markers, against 39,334 in base-05::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    439      0    302      0    102      0     10      0
+   EOL                  0   2247      0    404      0    271      0     21      0      2      0      1
+   Metal Spacing       40    783      0   1786      0    774      0    113      0     23      0      6
+   Short                0   3155    129    778     22    628     31    196     23    233     11      2
+   eolKeepOut           0  11694      0   1372      0   1131      0     99      0     18      0      3
+
+The markers appear in the same order of the router's work in both runs (none in the first 20% of the pass, 8,028 by 30%), so they cluster in particular regions rather than follow local density. A full run of the router in base-05 needed more than an hour a pass, so this pass of the flow stops the router early (``DETAILED_ROUTE_END_ITERATION``). The marker report, written when the router stops, is the next thing to read.
+
+What follows
+------------
+
+- Read where the router's markers lie, and remove their cause before routing again.
+- Build the clock gates' tree with the register tree, or tap the gates from the register tree's lower levels, so that gated and ungated registers share most of their clock path.
+- Call hold repair until it stops gaining, after the tree and after global routing.
+- Setup at global route is 7 ps short with the spread placement, against 54 ps of margin at 0.60 before the tree: the lock table's search-to-load paths need the register tree fixed first, then the RTL looked at again.

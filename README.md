@@ -2,33 +2,34 @@
 
 Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two SIMD engines, holds 512 vec4 constants in two copies of four banks (16 `fakeregfile_128x64` macros), locks the constant-buffer windows that each clause names in a shared lock table of 16 entries, and fetches missing windows from L2 over an AXI4 read port on an asynchronous fabric clock. Each engine takes one bundle of four reads per clock and delivers fifteen 32-bit operands six cycles later. The block is built flat in ASAP7 with OpenROAD-flow-scripts at 1.0 GHz on `core_clk` (SS, 0.63 V, 100 C, 5% OCV) and 800 MHz on `fabric_clk`.
 
-![placed layout of the base revision, run base-05](runs/base-05-placed.png)
+![placed layout of the base revision, run base-07](runs/base-07-placed.png)
 
-**Status: not signed off.** The base revision has been through the clock tree and global routing (run base-05); detailed routing, the GDS and the first whole `signoff` run are not done. See "Closed and open" below.
+**Status: not signed off.** The base revision has been through placement, the clock tree and global routing with repair at both corners (run base-07); detailed routing of it is in its first passes, and the GDS and the first whole `signoff` run are not done yet. The RTL is frozen at commit 9ac6792. See "Closed and open" below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| reads per clock, conflict-free | 8.0 | 8.000 (8.000 on long clauses and on clauses of 1 to 4 bundles) | `signoff --only lock,design,bench`, `+test=workload`, commit 741af5c |
+| reads per clock, conflict-free | 8.0 | 8.000 (8.000 on long clauses and on clauses of 1 to 4 bundles) | `signoff --only lock,design,bench`, `+test=workload`, bench ee47b68 |
 | request-to-operand latency | at most 6 cycles | 6 | same run |
-| bench runs passing on the RTL | all | 11 of 11 | same run; `.ci/run` at c6bc1d7 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `make function`, commit 741af5c |
-| line and branch coverage | 90% | 100% (417 lines, 168 branches) | same run |
+| bench runs passing on the RTL | all | 11 of 11 | bench ee47b68; `.ci/run` at a63939e |
+| gate-level runs on the synthesized netlist | all, from three random starts and all ones | 44 of 44 | `signoff --only gatesim`, bench ee47b68, RTL 9ac6792 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff --only mutants,coverage`, bench ee47b68 |
+| line and branch coverage | 90% | 100% (430 lines, 183 branches) | same run |
 | cells (synthesis) | about 50,000 | 54,751 with six clause slots (10,351 flip-flops); 56,601 with the early clock-gate enables | runs/lock_entries.rst; RTL 9ac6792 |
-| starting utilization, base | 43% | 42.95% (core 239.760 x 120.960 um, 56 steps of 2.16 um; strip 6 steps for 48.10%) | run base-05, RTL 235e760 |
-| placed setup slack, ideal clocks | -50 ps or better | +66.6 ps core_clk, +95.9 ps fabric_clk (SS, 5% OCV) | run base-05 |
-| global-route overflow | 0 | 0 after placement and after the clock tree | run base-05 |
-| SLVT share | at most 28% of cells | 12.86% after placement | run base-05 |
-| setup slack after the tree, estimated wires | 0 | -96.2 ps core_clk (setup repair skipped in this pass), TNS -1.07 ns | run base-05, flow c6bc1d7 |
-| setup slack at global route | 0 | -137.1 ps core_clk (lock-table clock-gate enables), +12.4 ps fabric_clk | run base-05 |
-| hold slack after the tree / at global route | 0 | -0.1 ps / -37.2 ps (scan links) | run base-05 |
-| macro clock pins ahead of the register mean | about 60 ps | 46 to 91 ps | run base-05 |
-| setup after the tree with the early gate enables | 0 | -49.5 ps before repair, -16.0 ps after 190 repair iterations (stopped) | run base-06, RTL 9ac6792 |
+| starting utilization, base | 43% | 42.92% (core 242.352 x 120.960 um, 56 steps of 2.16 um; strip 6 steps for 48.08%) | runs base-06 and base-07, RTL 9ac6792 |
+| placed setup slack, ideal clocks | -50 ps or better | -9.7 ps core_clk (SS, 5% OCV, placement density 0.45) | run base-07 |
+| global-route overflow | 0 | 0 (31.6% of M2 to M7 in use) | run base-07 |
+| SLVT share | at most 28% of cells | 10.98% at global placement | CI flow, commit a63939e |
+| setup slack after the tree, estimated wires | 0 | -131.1 ps before repair, +0.7 ps after | run base-07 |
+| setup slack at global route | 0 | -85.0 ps before repair there, -7.1 ps after (TNS -31 ps) | run base-07 |
+| hold slack after the tree / at global route | 0 | -93.9 ps / -56.4 ps (scan links behind early clock-gate groups) | run base-07 |
+| macro clock pins ahead of the register mean | about 60 ps | 20 to 113 ps | run base-07 |
+| detailed-routing markers | 0 | 32,833 after the router's first pass | run base-07 |
 | starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02 (three-slot RTL), commit 6f22a4b |
-| detailed routing, DRC, LVS, IR drop, power, timing with parasitics | sign-off | not run | |
+| DRC, LVS, IR drop, power, timing with parasitics | sign-off | not run | |
 
-Figures of run base-05 come from the RTL of commit 235e760. The RTL has since changed once, to move the lock table's clock-gate enables early (9ac6792, proved equivalent to the earlier lock table by `scripts/gate_enable_equiv.sh`), so the next run starts from that.
+Figures of run base-07 come from the frozen RTL (commit 9ac6792) and the flow of the commits named in runs/runs.csv; runs/base-07-routed.rst has the details and runs/base-05-first-routed-pass.rst the earlier pass.
 
 ## Using it
 
@@ -62,21 +63,21 @@ Figures above come from the runs named in the table; the README was last brought
 Closed:
 
 - the interface specification, the plan, and the review table, with finding M1 (short clauses held below the bundle rate by three clause slots; six slots now);
-- the RTL of every unit at full size, `LOCK_ENTRIES` = 16 from measured synthesis counts (runs/lock_entries.rst), six clause slots per engine;
+- the RTL of every unit at full size, `LOCK_ENTRIES` = 16 from measured synthesis counts (runs/lock_entries.rst), six clause slots per engine, frozen at commit 9ac6792;
 - the reference model and the self-checking testbench: all eleven runs pass, the workload gives 8.0 reads per clock at 6 cycles, mutants and coverage meet their bars and run in CI (`make function`);
+- gate-level simulation of the synthesized netlist from three random starts and all ones;
 - the four-state Icarus check; the scan shift simulation through all 16 chains of the stitched netlist (`make scan-shift`);
-- constraints by mode, floorplan, macro and pin placement, power grid, scan swap and stitching, placement at the real clocks with setup met (run base-05);
-- the clock-tree hooks: the SDC read again with the tree built, macro clock gates split and tapped early from the register tree (runs/base-05-first-routed-pass.rst);
+- constraints by mode, floorplan, macro and pin placement, power grid, scan swap and stitching;
+- the clock-tree hooks: the SDC read again with the tree built, macro clock gates split and tapped early from the register tree, setup and hold repair after the tree and on global-route parasitics;
 - the crossings list and the structure allowances in the sign-off configuration (crossings passes on the placed netlist);
 - the two Murphi models of the lock-table protocol (`make model`, doc/protocol.rst);
 - `signoff --early` on the placed database passes its checks.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- setup after the tree: the lock table's clock-gate enables missed by up to 137 ps at global route in run base-05; with the RTL change that moves them early (9ac6792), run base-06 starts at -49.5 ps on the gated registers' load selects and its repair had reached -16.0 ps when the session ended; setup repair after the tree is still switched off in `flow/config.mk`;
-- hold at global route (-37 ps on scan links) and registers on port paths behind clock gates, whose clock comes later than the mean arrival;
-- detailed routing (run base-05 was in its second router iteration with 16,448 markers when the session ended), the final database and GDS, the hand-off views from them (`make views` has run only on an unrouted database), and the first whole `signoff` run with `make signoff`;
-- gate-level simulation, equivalence, power, IR drop, DRC and LVS, which all need the routed layout;
-- RTL freeze, which follows the routed sign-off run;
+- the clock tree: the tree builder balances the 162 register clock gates against the ungated flip-flops at the gates' pins, so gated groups land from -28 to +45 ps around the ungated mean and share only the clock port with them; this costs about 120 ps of setup on the lock table's paths before repair and leaves hold misses on scan links (runs/base-07-routed.rst);
+- setup at global route (-7.1 ps) and hold (-56.4 ps, scan links into the operand registers), which the repair left;
+- detailed routing: the router's first pass leaves 32,833 markers, mostly M2 end-of-line keep-outs, whose cause is not found yet; the final database, GDS, the hand-off views from them and the first whole `signoff` run with `make signoff` wait for it;
+- gate-level simulation of the final netlist, equivalence, power, IR drop, DRC and LVS, which all need the routed layout;
 - the reduced revision beyond placement (it was placed with the three-slot RTL and must start again from the frozen netlist);
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells; the size check is therefore looser than the requirement.
