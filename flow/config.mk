@@ -110,9 +110,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The router's first pass takes 45 minutes here and leaves about 33,000
+# The router's first pass takes 48 minutes here and leaves about 33,000
 # markers, mostly M2 end-of-line keep-outs, and later passes clear them
-# slowly (run base-05). This pass stops after the first, so that the final
-# stage, the views and sign-off run on the result; the markers stand as
-# open items.
+# slowly (runs base-05 and base-07). The router is stopped after its passes
+# 0 and 1, so that the final stage, the views and sign-off run on the
+# result; the markers stand as open items.
 export DETAILED_ROUTE_END_ITERATION = 1
