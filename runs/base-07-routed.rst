@@ -55,12 +55,21 @@ The spread placement did not cure the router. Its first pass took 48 minutes on 
    Short                0   3155    129    778     22    628     31    196     23    233     11      2
    eolKeepOut           0  11694      0   1372      0   1131      0     99      0     18      0      3
 
-The markers appear in the same order of the router's work in both runs (none in the first 20% of the pass, 8,028 by 30%), so they cluster in particular regions rather than follow local density. A full run of the router in base-05 needed more than an hour a pass, so this pass of the flow stops the router early (``DETAILED_ROUTE_END_ITERATION``). The marker report, written when the router stops, is the next thing to read.
+The router's second pass took 65 minutes and brought them to 6,744, where this pass of the flow stops it (``DETAILED_ROUTE_END_ITERATION`` = 1 runs passes 0 and 1)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+   CutSpcTbl            0      0      0      0    138      0     62      0      9      0      0
+   EOL                  0    603      0    117      0     87      0      3      0      0      0
+   Metal Spacing       21    145      0    761      0    115      0     11      0      5      2
+   Short                0    404      5    176      1    105      0      2      0      1      0
+   eolKeepOut           0   2598      0    376      0    396      0     15      0      0      0
+
+The marker report shows where they lie. Counted in 10 um squares, the band between the macro rows and the north edge holds 50 to 177 markers a square, the pair channels and the row just below the macros 30 to 100, and the south half, where the lock table, front ends and refill sit at the same cell density, mostly under 30. 11,216 of the markers' sources are signal nets, 1,003 the supply nets and 209 clock nets. The crowding is therefore in the wiring of the read-port registers, the swizzle crossbars and the operand registers above the macros, which route 2 x 512 read-data bits into 2 x 480 crossbar outputs and 960 north pins in a band 21.6 um high. Global routing had overflow in the same band during its iterations (congestion reports of the stage) before it ended with none.
 
 What follows
 ------------
 
-- Read where the router's markers lie, and remove their cause before routing again.
+- Give the band above the macros more room before routing again: a taller band (``MACRO_TOP_STEPS``), a lower placement density or blockage there, or global-route layer adjustments that keep the router's demand on M2 and M3 in the band below what detailed routing can meet. Judge it by the markers of the router's first pass.
 - Build the clock gates' tree with the register tree, or tap the gates from the register tree's lower levels, so that gated and ungated registers share most of their clock path.
 - Call hold repair until it stops gaining, after the tree and after global routing.
 - Setup at global route is 7 ps short with the spread placement, against 54 ps of margin at 0.60 before the tree: the lock table's search-to-load paths need the register tree fixed first, then the RTL looked at again.

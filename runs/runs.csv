@@ -11,4 +11,4 @@ base-06,9ac6792,clock tree (stopped in repair),-16.0,n/a,-201.6,n/a,0,n/a,8604.3
 base-07,c3700e4,place,-9.7,n/a,-46.5,n/a,n/a,n/a,n/a,42.92,n/a
 base-07,c3700e4,clock tree,+0.7,n/a,0.0,-93.9,n/a,n/a,n/a,n/a,n/a
 base-07,a63939e,global route,-7.1,n/a,-31.3,-56.4,0,n/a,n/a,n/a,n/a
-base-07,c15b74f,detailed route (first pass),n/a,n/a,n/a,n/a,n/a,32833,n/a,n/a,n/a
+base-07,c15b74f,detailed route (passes 0 and 1),n/a,n/a,n/a,n/a,n/a,6744,n/a,n/a,n/a

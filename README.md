@@ -25,7 +25,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 | setup slack at global route | 0 | -85.0 ps before repair there, -7.1 ps after (TNS -31 ps) | run base-07 |
 | hold slack after the tree / at global route | 0 | -93.9 ps / -56.4 ps (scan links behind early clock-gate groups) | run base-07 |
 | macro clock pins ahead of the register mean | about 60 ps | 20 to 113 ps | run base-07 |
-| detailed-routing markers | 0 | 32,833 after the router's first pass | run base-07 |
+| detailed-routing markers | 0 | 32,833 after the router's first pass, 6,744 after its second (most in the band above the macros) | run base-07 |
 | starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02 (three-slot RTL), commit 6f22a4b |
 | DRC, LVS, IR drop, power, timing with parasitics | sign-off | not run | |
 
@@ -77,7 +77,7 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 
 - the clock tree: the tree builder balances the 162 register clock gates against the ungated flip-flops at the gates' pins, so gated groups land from -28 to +45 ps around the ungated mean and share only the clock port with them; this costs about 120 ps of setup on the lock table's paths before repair and leaves hold misses on scan links (runs/base-07-routed.rst);
 - setup at global route (-7.1 ps) and hold (-56.4 ps, scan links into the operand registers), which the repair left;
-- detailed routing: the router's first pass leaves 32,833 markers, mostly M2 end-of-line keep-outs, whose cause is not found yet; the final database, GDS, the hand-off views from them and the first whole `signoff` run with `make signoff` wait for it;
+- detailed routing: the router, stopped after two passes, leaves 6,744 markers, mostly M2 end-of-line keep-outs, crowded in the band of read-port, crossbar and operand registers above the macros (runs/base-07-routed.rst);
 - gate-level simulation of the final netlist, equivalence, power, IR drop, DRC and LVS, which all need the routed layout;
 - the reduced revision beyond placement (it was placed with the three-slot RTL and must start again from the frozen netlist);
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells; the size check is therefore looser than the requirement.
