@@ -64,7 +64,9 @@ The router's second pass took 65 minutes and brought them to 6,744, where this p
    Short                0    404      5    176      1    105      0      2      0      1      0
    eolKeepOut           0   2598      0    376      0    396      0     15      0      0      0
 
-The marker report shows where they lie. Counted in 10 um squares, the band between the macro rows and the north edge holds 50 to 177 markers a square, the pair channels and the row just below the macros 30 to 100, and the south half, where the lock table, front ends and refill sit at the same cell density, mostly under 30. 11,216 of the markers' sources are signal nets, 1,003 the supply nets and 209 clock nets. The crowding is therefore in the wiring of the read-port registers, the swizzle crossbars and the operand registers above the macros, which route 2 x 512 read-data bits into 2 x 480 crossbar outputs and 960 north pins in a band 21.6 um high. Global routing had overflow in the same band during its iterations (congestion reports of the stage) before it ended with none.
+.. image:: base-07-routed.png
+
+The routed layout above (the flow's own picture, markers drawn as crosses) and the marker report show where they lie. Counted in 10 um squares, the band between the macro rows and the north edge holds 50 to 177 markers a square, the pair channels and the row just below the macros 30 to 100, and the south half, where the lock table, front ends and refill sit at the same cell density, mostly under 30. 11,216 of the markers' sources are signal nets, 1,003 the supply nets and 209 clock nets. The crowding is therefore in the wiring of the read-port registers, the swizzle crossbars and the operand registers above the macros, which route 2 x 512 read-data bits into 2 x 480 crossbar outputs and 960 north pins in a band 21.6 um high. Global routing had overflow in the same band during its iterations (congestion reports of the stage) before it ended with none.
 
 What follows
 ------------
