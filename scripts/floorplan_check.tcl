@@ -433,7 +433,16 @@ if {![info exists ::env(SCAN_CHAINS_FILE)] || ![file readable $::env(SCAN_CHAINS
                 fail "chain $chain: $name is [[$inst getMaster] getName], not a scan flop"
                 continue
             }
-            if {$previous eq "NULL" || [[$inst findITerm SI] getNet] ne $previous} {
+            # Hold repair may put buffers between a flop and the next one's SI.
+            set link [[$inst findITerm SI] getNet]
+            for {set hop 0} {$hop < 20 && $link ne "NULL" && $link ne $previous} {incr hop} {
+                set driver [$link getFirstOutput]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set link [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$previous eq "NULL" || $link ne $previous} {
                 fail "chain $chain is broken at $name"
             }
             set domain [clock_root $block [$inst findITerm CLK]]
