@@ -68,6 +68,51 @@ The router's second pass took 65 minutes and brought them to 6,744, where this p
 
 The routed layout above (the flow's own picture, markers drawn as crosses) and the marker report show where they lie. Counted in 10 um squares, the band between the macro rows and the north edge holds 50 to 177 markers a square, the pair channels and the row just below the macros 30 to 100, and the south half, where the lock table, front ends and refill sit at the same cell density, mostly under 30. 11,216 of the markers' sources are signal nets, 1,003 the supply nets and 209 clock nets. The crowding is therefore in the wiring of the read-port registers, the swizzle crossbars and the operand registers above the macros, which route 2 x 512 read-data bits into 2 x 480 crossbar outputs and 960 north pins in a band 21.6 um high. Global routing had overflow in the same band during its iterations (congestion reports of the stage) before it ended with none.
 
+Final stage and sign-off run
+----------------------------
+
+The final stage (fill, extraction, the flow's own drop analysis and the GDS merge) took 15 minutes, and ``make signoff`` then wrote the views and ran the project's checks and ``signoff`` on the routed database with its 6,744 markers. The flow's drop analysis at its own corner read 1.80% and 1.82% on the two rails.
+
+The project's checks on the final layout::
+
+   PASS scan_shift: 16 chains, core_clk 12 (lengths 679 x4, 680 x8), fabric_clk 4 (lengths 543, 544 x3), 780 shift cycles, build/base/out/lompoc_kc.v
+   PASS start_utilization: 42.92% (12583.4 um2 of cells and macros in 29314.9 um2 of core), target 43%
+   PASS slvt_share: 9.35% (6359 of 67975 cells), limit 28.0%
+   FAIL floorplan_check: 1705 problems in .../6_final.odb
+
+The four-state simulation ran and passed. The floorplan check failed only because it followed each scan link as one net, and hold repair had put buffers in 1,705 of them; it now walks through such buffers and passes on this database.
+
+``signoff`` (version 1.6d, eight jobs, 52 minutes) ended in FAIL, and every FAIL was a row of signoff/pending written before the final database existed, under which nothing failed any more. Read item by item, the run passes lock, design, bench, coverage, mutants, gate-level simulation of both netlists, size, equivalence, rtl, structure, crossings, placement, macros, grid, antenna, power, IR drop, corners, parasitics, sdc, constrained and exceptions, and leaves these open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - routing
+     - 6,057 markers (2,595 M2 end-of-line keep-outs, 722 M3 spacing) and 649 shorts, above the macros
+   * - drc
+     - 162 markers of 10 rules beyond a stock block's (M4 spacing and bends, V3 to V5 spacing), besides 29,145 stock markers
+   * - lvs
+     - 362 shorts, the router's leftovers
+   * - slack
+     - setup -20.6 ps at SS (74 endpoints, ``seq1_clause_data`` to ``window_size_q``); hold -11.3 ps SS, -33.7 ps TT, -50.0 ps FF in func, -72.4 ps SS in shift
+   * - clocks
+     - port registers up to 73.1 ps from the mean at SS (68 of 2,613); clock slew 110 ps at 15 pins at TT (limit 60)
+   * - electrical
+     - data slew up to 511 ps at 389 pins at SS (limit 320), at two placement buffers on scan ports; 15 scan ports without a buffer
+   * - record
+     - no run with ``--record`` yet
+
+Sign-off's figures for the layout: die 244.512 x 123.120 um (30,104 um2), core 242.352 x 120.960 um (29,315 um2), 67,975 placed cells (9,653 um2) at 48.7% utilisation, 725,532 um of signal wire, 56,585 synthesized cells. Power in the workload at sign-off's corner is 69.4 mW, of which 41.2 mW is the macros', 7.5 mW the clock's and 2.2 mW leakage. Sign-off's extracted timing, per mode and corner (ns)::
+
+   func  SS  setup -0.0206  hold -0.0113
+   func  FF  setup +0.2078  hold -0.0500
+   shift SS  setup +1.6055  hold -0.0724
+   shift FF  setup +1.7606  hold -0.0500
+
+Static drop at sign-off's corner, fed at the block's supply pins: 1.63% on VDD (11.4 mV) and 1.79% on VSS (12.6 mV), against the specification's 3%.
+
 What follows
 ------------
 

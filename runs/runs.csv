@@ -12,3 +12,4 @@ base-07,c3700e4,place,-9.7,n/a,-46.5,n/a,n/a,n/a,n/a,42.92,n/a
 base-07,c3700e4,clock tree,+0.7,n/a,0.0,-93.9,n/a,n/a,n/a,n/a,n/a
 base-07,a63939e,global route,-7.1,n/a,-31.3,-56.4,0,n/a,n/a,n/a,n/a
 base-07,c15b74f,detailed route (passes 0 and 1),n/a,n/a,n/a,n/a,n/a,6744,n/a,n/a,n/a
+base-07,9df5202,sign-off (make signoff),-20.6,n/a,-845.5,-72.4,0,6057,9653.3,48.68,67975

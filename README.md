@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![placed layout of the base revision, run base-07](runs/base-07-placed.png)
 
-**Status: not signed off.** The base revision has been through placement, the clock tree and global routing with repair at both corners (run base-07); detailed routing of it is in its first passes, and the GDS and the first whole `signoff` run are not done yet. The RTL is frozen at commit 9ac6792. See "Closed and open" below.
+**Status: not signed off.** Run base-07 took the frozen RTL (commit 9ac6792) to a routed database and GDS, with the router stopped after two passes and 6,744 markers left, and `make signoff` ran the views, the project's checks and the whole `signoff` on it. It passes 23 of the 30 checks; setup misses by 20.6 ps at SS and hold by up to 72.4 ps, and routing, DRC, LVS, the clock tree's port skew and slew, data slew and the record are open (signoff/pending). See "Closed and open" below.
 
 ## Targets and results
 
@@ -27,7 +27,13 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 | macro clock pins ahead of the register mean | about 60 ps | 20 to 113 ps | run base-07 |
 | detailed-routing markers | 0 | 32,833 after the router's first pass, 6,744 after its second (most in the band above the macros) | run base-07 |
 | starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02 (three-slot RTL), commit 6f22a4b |
-| DRC, LVS, IR drop, power, timing with parasitics | sign-off | not run | |
+| setup slack, extracted, func | 0 | -20.6 ps at SS, +207.8 ps at FF | `make signoff`, run base-07 |
+| hold slack, extracted | 0 | func -11.3 ps (SS), -50.0 ps (FF); shift -72.4 ps (SS), -50.0 ps (FF) | same run |
+| static IR drop | at most 3% per rail | 1.63% VDD, 1.79% VSS | same run |
+| power in the workload | (IR at 2 mW a macro) | 69.4 mW (41.2 mW macros, 7.5 mW clock, 2.2 mW leakage) | same run |
+| scan shift through every chain of the final netlist | pass | 16 chains, 780 shift cycles, pass | same run |
+| SLVT share, final layout | at most 28% of cells | 9.35% (6,359 of 67,975 cells) | same run |
+| DRC, LVS, routing | clean | open (see runs/base-07-routed.rst) | same run |
 
 Figures of run base-07 come from the frozen RTL (commit 9ac6792) and the flow of the commits named in runs/runs.csv; runs/base-07-routed.rst has the details and runs/base-05-first-routed-pass.rst the earlier pass.
 
@@ -71,13 +77,14 @@ Closed:
 - the clock-tree hooks: the SDC read again with the tree built, macro clock gates split and tapped early from the register tree, setup and hold repair after the tree and on global-route parasitics;
 - the crossings list and the structure allowances in the sign-off configuration (crossings passes on the placed netlist);
 - the two Murphi models of the lock-table protocol (`make model`, doc/protocol.rst);
-- `signoff --early` on the placed database passes its checks.
+- `signoff --early` on the placed database passes its checks;
+- `make signoff` runs end to end on a routed database and GDS (run base-07), with the hand-off views written from it.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
 - the clock tree: the tree builder balances the 162 register clock gates against the ungated flip-flops at the gates' pins, so gated groups land from -28 to +45 ps around the ungated mean and share only the clock port with them; this costs about 120 ps of setup on the lock table's paths before repair and leaves hold misses on scan links (runs/base-07-routed.rst);
 - setup at global route (-7.1 ps) and hold (-56.4 ps, scan links into the operand registers), which the repair left;
 - detailed routing: the router, stopped after two passes, leaves 6,744 markers, mostly M2 end-of-line keep-outs, crowded in the band of read-port, crossbar and operand registers above the macros (runs/base-07-routed.rst);
-- gate-level simulation of the final netlist, equivalence, power, IR drop, DRC and LVS, which all need the routed layout;
+- the open items of the first whole sign-off run (`make signoff`, run base-07): routing (6,057 markers, 649 shorts), DRC (162 markers beyond a stock block's), LVS (362 shorts), slack, clock port skew and slew, data slew at scan ports, and the record, each with its figure in signoff/pending;
 - the reduced revision beyond placement (it was placed with the three-slot RTL and must start again from the frozen netlist);
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells; the size check is therefore looser than the requirement.
