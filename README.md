@@ -13,7 +13,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 | reads per clock, conflict-free | 8.0 | 8.000 (8.000 on long clauses and on clauses of 1 to 4 bundles) | `signoff --only lock,design,bench`, `+test=workload`, bench ee47b68 |
 | request-to-operand latency | at most 6 cycles | 6 | same run |
 | bench runs passing on the RTL | all | 11 of 11 | bench ee47b68; `.ci/run` at a63939e |
-| gate-level runs on the synthesized netlist | all, from three random starts and all ones | 44 of 44 | `signoff --only gatesim`, bench ee47b68, RTL 9ac6792 |
+| gate-level runs on the synthesized and final netlists | all, from three random starts and all ones | all 22 runs pass on both | `make signoff`, run base-07, bench ee47b68 |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff --only mutants,coverage`, bench ee47b68 |
 | line and branch coverage | 90% | 100% (430 lines, 183 branches) | same run |
 | cells (synthesis) | about 50,000 | 54,751 with six clause slots (10,351 flip-flops); 56,601 with the early clock-gate enables | runs/lock_entries.rst; RTL 9ac6792 |
@@ -71,7 +71,7 @@ Closed:
 - the interface specification, the plan, and the review table, with finding M1 (short clauses held below the bundle rate by three clause slots; six slots now);
 - the RTL of every unit at full size, `LOCK_ENTRIES` = 16 from measured synthesis counts (runs/lock_entries.rst), six clause slots per engine, frozen at commit 9ac6792;
 - the reference model and the self-checking testbench: all eleven runs pass, the workload gives 8.0 reads per clock at 6 cycles, mutants and coverage meet their bars and run in CI (`make function`);
-- gate-level simulation of the synthesized netlist from three random starts and all ones;
+- gate-level simulation of the synthesized and final netlists from three random starts and all ones, equivalence, crossings, structure, power and IR drop on the routed layout (run base-07);
 - the four-state Icarus check; the scan shift simulation through all 16 chains of the stitched netlist (`make scan-shift`);
 - constraints by mode, floorplan, macro and pin placement, power grid, scan swap and stitching;
 - the clock-tree hooks: the SDC read again with the tree built, macro clock gates split and tapped early from the register tree, setup and hold repair after the tree and on global-route parasitics;
