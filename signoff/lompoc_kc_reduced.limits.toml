@@ -84,3 +84,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 6
+
+# OUTLINE
+# Fixed at RTL freeze: the base outline at 43% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 30200
