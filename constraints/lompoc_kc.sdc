@@ -155,13 +155,18 @@ set fabric_meta [registers_named $fabric_registers *meta_q*]
 set core_store [registers_named $core_registers *_fifo*word_q*]
 set fabric_store [registers_named $fabric_registers *_fifo*word_q*]
 
-# Gray pointers and flags into the core side reach the first synchronizer stage within one core cycle.
-set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $core_meta
+# A pointer's bits may skew by less than one cycle of the faster clock, since
+# the source side can step the pointer once in each of its own cycles. Both
+# directions are therefore bound by the shorter period.
+set pointer_bound [expr {min($core_period, $fabric_period)}]
+
+# Gray pointers and flags into the core side reach the first synchronizer stage within the shorter period.
+set_max_delay -ignore_clock_latency $pointer_bound -from $fabric_registers -to $core_meta
 # That first stage may go metastable, so it has no hold check.
 set_false_path -hold -from $fabric_registers -to $core_meta
 
-# Gray pointers and flags into the fabric side reach the first synchronizer stage within one fabric cycle.
-set_max_delay -ignore_clock_latency $fabric_period -from $core_registers -to $fabric_meta
+# Gray pointers and flags into the fabric side reach the first synchronizer stage within the shorter period.
+set_max_delay -ignore_clock_latency $pointer_bound -from $core_registers -to $fabric_meta
 # That first stage may go metastable, so it has no hold check.
 set_false_path -hold -from $core_registers -to $fabric_meta
 
