@@ -29,18 +29,20 @@ four-state:
 	scripts/four_state.sh
 
 # LANDING CHECKS
-ci: lint four-state function ci-flow
+ci: lint four-state function ci-flow ci-reduced
 
 # SIGN-OFF
 # The whole flow from the checkout to GDS and the hand-off views, then
 # sign-off and the project's own checks on the final layout. Every check
 # runs, and any failure fails the target.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_CHECKS = four-state scan-shift check-start check-slvt check-floorplan signoff-run \
+	$(if $(filter reduced,$(REVISION)),pin-check)
 
 signoff:
 	$(MAKE) place
 	$(MAKE) finish scan-netlist views
-	$(MAKE) -k four-state scan-shift check-start check-slvt check-floorplan signoff-run CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_ODB=$(FINAL_ODB)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_NICKNAME)

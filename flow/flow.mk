@@ -97,7 +97,7 @@ FLOW_SIGNOFF_CONFIG = signoff/$(FLOW_NICKNAME).toml
 $(FLOW_SETTINGS): flow/config.mk flow/flow.mk
 	$(ORFS) $(addprefix print-,$(SETTING_NAMES)) > $@
 
-.PHONY: place-report layout-image scan-netlist check-start check-slvt check-floorplan flow-gate signoff-early ci-flow
+.PHONY: place-report layout-image scan-netlist check-start check-slvt check-floorplan pin-check flow-gate signoff-early ci-flow
 
 check-start:
 	NETLIST_ODB=$(SCAN_NETLIST_ODB) LAYOUT_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(START_TARGET) \
@@ -110,6 +110,14 @@ check-floorplan: $(FLOW_SETTINGS)
 	LAYOUT_ODB=$(CHECK_ODB) NETLIST_ODB=$(SCAN_NETLIST_ODB) FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		SDC_FILE=constraints/lompoc_kc.sdc SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt BASE_ODB=$(BASE_ODB) \
 		$(OPENROAD) scripts/floorplan_check.tcl
+
+# The reduced revision's pins against the base's, on the final layouts
+# unless named.
+PIN_BASE_ODB ?= $(CURDIR)/build/base/results/asap7/lompoc_kc/base/6_final.odb
+PIN_REDUCED_ODB ?= $(CURDIR)/build/reduced/results/asap7/lompoc_kc_reduced/base/6_final.odb
+
+pin-check:
+	BASE_ODB=$(PIN_BASE_ODB) REDUCED_ODB=$(PIN_REDUCED_ODB) $(OPENROAD) scripts/pin_check.tcl
 
 flow-gate: $(FLOW_VARS)
 	$(FLOW_ENV) LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SDC_FILE=$(CURDIR)/constraints/lompoc_kc.sdc \
@@ -130,16 +138,45 @@ ci-flow:
 	$(MAKE) -k -f flow/flow.mk flow-gate signoff-early check-start check-slvt check-floorplan $(CI_VARIANT) \
 		CHECK_ODB=$(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/ci/3_3_place_gp.odb
 
+# The reduced revision in CI starts from a netlist written from the base's
+# CI database and stops after its floorplan. That database has all that the
+# revision changes (outline, rows, taps and pins), so sign-off's early run,
+# the start utilization and the pin check are run on it. The stand-in
+# netlist lacks the buffers and sizing of the base's placement repair.
+CI_BASE_RESULTS = $(FLOW_BUILD)/results/asap7/lompoc_kc/ci
+CI_BASE_NETLIST = $(CI_BASE_RESULTS)/lompoc_kc.scan.v
+CI_REDUCED_BUILD ?= $(CURDIR)/build/reduced
+CI_REDUCED_ODB = $(CI_REDUCED_BUILD)/results/asap7/lompoc_kc_reduced/ci/2_floorplan.odb
+CI_REDUCED = REVISION=reduced FLOW_BUILD=$(CI_REDUCED_BUILD) FLOW_VARIANT=ci \
+	FLOW_ARGS="SYNTH_NETLIST_FILES=$(CI_BASE_NETLIST) SIZE_NETLIST_ODB=$(CI_BASE_RESULTS)/1_synth.odb"
+
+.PHONY: ci-reduced ci-reduced-early
+
+# OpenROAD exits with 0 on an error in commands from its input, so the
+# netlist is removed first and must exist afterwards.
+ci-reduced:
+	rm -f $(CI_BASE_NETLIST)
+	echo "read_db $(CI_BASE_RESULTS)/3_3_place_gp.odb; write_verilog -remove_cells {TAPCELL*} $(CI_BASE_NETLIST)" | $(OPENROAD)
+	test -s $(CI_BASE_NETLIST)
+	$(MAKE) -f flow/flow.mk floorplan $(CI_REDUCED)
+	$(MAKE) -k -f flow/flow.mk ci-reduced-early check-start pin-check $(CI_REDUCED) \
+		SCAN_NETLIST_ODB=$(CI_BASE_RESULTS)/1_synth.odb \
+		PIN_BASE_ODB=$(CI_BASE_RESULTS)/3_3_place_gp.odb PIN_REDUCED_ODB=$(CI_REDUCED_ODB)
+
+ci-reduced-early:
+	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(FLOW_RESULTS)/2_floorplan.odb --out $(FLOW_BUILD)/signoff-early
+
 # HAND-OFF VIEWS
-# Netlist, DEF, abstract, parasitics and a Liberty view for each corner from
-# the final database, with the GDS, constraints and synthesized netlist beside
-# them. Each corner is written in its own session with only its Liberty read,
-# because with both corners loaded the fast view takes the slow clock-to-output.
+# Netlist, DEF, abstract, parasitics, a Liberty view for each corner and a
+# pin table from the final database, with the GDS, constraints and
+# synthesized netlist beside them. Each corner is written in its own session
+# with only its Liberty read, because with both corners loaded the fast view
+# takes the slow clock-to-output.
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_OUT ?= $(FLOW_BUILD)/out
 VIEWS_NAME = $(VIEWS_OUT)/$(FLOW_NICKNAME)
-VIEWS_FILES = $(addprefix $(VIEWS_NAME),.v .def .lef .spef _slow.lib _fast.lib .sdc .gds .odb .synth.v)
+VIEWS_FILES = $(addprefix $(VIEWS_NAME),.v .def .lef .spef _slow.lib _fast.lib .sdc .gds .odb .synth.v .pins)
 VIEWS_ENV = $(FLOW_ENV) VIEWS_ODB=$(VIEWS_ODB) VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBRARY=$(FLOW_NICKNAME) \
 	VIEWS_SDC=$(CURDIR)/constraints/lompoc_kc.sdc
 
@@ -151,6 +188,7 @@ views: $(FLOW_VARS)
 	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_LIBS="$$WC_LIB_FILES" $(OPENROAD) flow/views_timing.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIBS="$$BC_LIB_FILES" $(OPENROAD) flow/views_timing.tcl
+	LAYOUT_ODB=$(VIEWS_ODB) PINS_FILE=$(VIEWS_NAME).pins $(OPENROAD) scripts/pin_order.tcl
 	cp constraints/lompoc_kc.sdc $(VIEWS_NAME).sdc
 	cp $(VIEWS_GDS) $(VIEWS_NAME).gds
 	cp $(VIEWS_ODB) $(VIEWS_NAME).odb

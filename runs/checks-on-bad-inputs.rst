@@ -125,3 +125,25 @@ The bounded form of the same script (``EQUIV_DEPTH=8``) compares the outputs for
 On the unchanged RTL at commit 9ac6792 the full proof passes in 838 s (``Of those cells 2938 are proven and 0 are unproven``).
 
 The bounded form was not seen to pass. On the unchanged RTL the eight-cycle check had not finished after 14 minutes and was stopped. Its failure on the mutant is a real difference, because the full proof shows that the unchanged RTL keeps every register and output equal from any common state.
+
+Pin check of the reduced revision
+---------------------------------
+
+``make pin-check`` compares the reduced layout with the base, pin by pin. It was tried on placed databases, since every pin is fixed from the floorplan on. The base was the placed database of ``base-07``, and the reduced one came from ``make place REVISION=reduced`` in a build folder of its own, from the stitched netlist of ``base-07``.
+
+A copy of the reduced database was edited: ``core_rst_n`` moved down one M4 track (0.048 um), and ``axi_araddr[3]`` and ``axi_araddr[4]`` exchanged on the south edge. The check found both edits, the exchange once at each pin and once in the order along the edge::
+
+   FAIL pin_check: pin axi_araddr[3] lies south at x 92.784 um, in the base at 92.592 um
+   FAIL pin_check: pin axi_araddr[4] lies south at x 92.592 um, in the base at 92.784 um
+   FAIL pin_check: pin core_rst_n lies west at 0.0, 74.904 um from the north-west corner, in the base at 0.0, 74.856 um
+   FAIL pin_check: south pin 8 from the west is axi_araddr[4], in the base axi_araddr[3]
+   FAIL pin_check: south pin 9 from the west is axi_araddr[3], in the base axi_araddr[4]
+   FAIL pin_check: 5 problems between .../3_place.odb and .../bad.odb
+
+A second edited copy, of the reduced floorplan database, with one north pin removed, one moved to the east edge, one left unplaced and one moved to M6, failed on each of the four. A missing database, a truncated one and a text file given as a database each stop the check (``FAIL pin_check: no readable REDUCED_ODB``, ``FAIL pin_check: cannot read .../README.md (database file is not an OpenDB Database)``).
+
+On the unedited pair the check passes::
+
+   PASS pin_check: 1677 signal pins (394 west, 962 north, 321 south, 0 east) and 2 supply pins match, die 12.960 um shorter, .../3_place.odb against .../3_place.odb
+
+The supply pins are compared by layer and strap width only, because their M8 straps follow the core height (12 in the base, 10 in the reduced layout). In CI (``make ci-reduced``) the same check compares the reduced floorplan with the base's CI database after global placement, and it passed there with the same counts. The final layouts were not compared, since the reduced revision has not been routed.
