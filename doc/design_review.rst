@@ -107,3 +107,63 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - six clause slots per engine, or ``LOCK_ENTRIES`` / 8 + 1 where that is larger; clause and bundle ready are computed for the current and the following slot, so the late handshake only picks between them and the wider slot select stays off the input paths
      - ``workload`` (``reads_per_clock`` on clauses of one to four bundles)
+
+Review of the band above the macros
+-----------------------------------
+
+The floorplan change that moved the macro rows from 10 to 13 steps below the north edge, and cut the global router's capacity on M2 to M4, was reviewed by one reviewer who had no part in it and saw only the requirements and the plan. Its findings are P1 to P9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The reduced revision keeps the row 13 steps below the north edge, so its south part shrinks from 64.7 um to 45.2 um for the same 5,700 um2 of logic. Signal pins rise to about 13 per um2 and the south's east-west wiring (refill write data to all 16 macros) to 26 to 44% of the M4 tracks, near the level at which base-07's band piled up markers.
+     - high
+     - the reduced revision is placed and globally routed with the band at 13 steps, and its south part is judged by the same wiring figures per region as the base's band before the band is kept
+     - reduced revision placement with the place report's wiring per region
+   * - P2
+     - The band was sized on the average M4 share (10 x 50.7 / 40 = 12.7 steps). Its busiest rows carried 57%, which at 13 steps is still 43.8%, above the 40% at which markers climbed.
+     - medium
+     - 13 steps are kept because every further step comes out of the reduced revision's south part (P1); the busiest rows are judged at global route in the place report
+     - base placement runs of the band study (place report, wiring per region)
+   * - P3
+     - The plan gave M4 45% of its tracks at global route while stating that markers climbed above 40%, and M2 and M3 at 35% and 50% although base-07's band piled up markers at 33% and 47%.
+     - medium
+     - the global route capacities were restated from the same measurement for all three layers
+     - placement runs of the band study (global route probe)
+   * - P4
+     - The plan said long wires move to M5 to M7, but M5 and M7 are vertical, so the crossbar's east-west wires can only move to M6, which also carries straps.
+     - low
+     - the plan names M6 for east-west wires and M5 and M7 for north-south ones, and gives base-07's M6 share in the band
+     - specification, band above the macros
+   * - P5
+     - The strip was given as 14.0 um in one place and 12.96 um in another.
+     - low
+     - 14.0 um is the strip's top above the die edge (1.08 um core margin and 12.96 um); the plan says so
+     - specification, floorplan
+   * - P6
+     - The 2.16 um step is not a multiple of the M6 pitch, so a pin on M6 kept from the north-west corner would fall half a pitch off its track in one revision.
+     - low
+     - every pin lies on M4 (west) or M5 (north and south), whose pitches divide the step; the floorplan check fails on a pin on any other layer
+     - floorplan check on both revisions
+   * - P7
+     - The core's 39% cell density could not be reproduced from the plan's figures (8,089 um2 over the 24,821 um2 that the macros leave is 32.6%).
+     - low
+     - the plan gives the placed cell area (9,653 um2 in base-07) that the 39% is taken from
+     - specification, band above the macros
+   * - P8
+     - Hold at the macro write-data inputs was 20 ps short at FF in base-05, and the 60 ps early macro clock named no corner, although the tree and the advance are faster at FF.
+     - low
+     - the advance is read at the slow corner; at the fast corner hold repair buffers what is left, in the pair channels
+     - sign-off hold at FF in both modes
+   * - P9
+     - The requirements allow signal routing on M1 to M7 while the plan routes on M2 to M7.
+     - low
+     - M1 carries only the cells' own pins, so the router starts on M2 and stays within the required layers
+     - floorplan check (routing layers)

@@ -136,6 +136,8 @@ The refill unit takes fills in allocation order and issues one AXI burst per win
 
 Every crossing is a Gray-pointer FIFO or a two-flop synchronizer behind a wrapper, bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
+Gray pointers and handshake flags are bounded by the shorter of the two periods (1.0 ns) in both directions. A core-side pointer can step every 1.0 ns, so a bound of one fabric period (1.25 ns) would let two of its bits reach the fabric synchronizer a whole source cycle apart, and the synchronized value could then be neither the old nor the new pointer. FIFO words are bounded by the reading side's period, because they are read only after their pointer has crossed.
+
 Clocks
 ------
 
@@ -168,13 +170,17 @@ Clock gates (ASAP7 ICG, test enable from ``scan_en``) stop the clock of the read
 Clock tree
 ~~~~~~~~~~
 
-The flow's tree builder makes one tree for each clock and balances the registers behind clock gates against the free ones. After the tree is built, the SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the mean register arrival, and setup and hold are repaired at both corners from there.
+The flow's tree builder makes one tree for each clock. It puts the clock pins of the 162 register clock gates on a tree of their own, builds a separate tree behind each gate, and puts the 1,083 ungated registers on a third tree that shares only the clock port with the others. Its latency balancer then adds delay buffers until the gated registers and the mean of the ungated ones meet, so the ungated registers' tree starts behind a chain of delay buffers. After the tree is built, the SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the mean register arrival, and setup and hold are repaired at both corners from there.
+
+Every register of a clock must lie within 40 ps of that clock's mean arrival at both corners. Sign-off allows registers on port paths 50 ps from the mean (5% of the period), and the 10 ps between the two covers the change from the placement estimate of the clock wires to their extracted values. The same window bounds the skew that setup and hold repair must absorb between gated groups. ``make check-clocks`` reads every register clock pin at the slow and the fast corner and fails outside the window.
+
+In run base-07 the window was -68/+82 ps at the slow corner before repair. Most of it came from the macro clock taps below, not from the tree builder: 9 of the 32 macro clock gates had been tapped from the delay chain in front of the ungated registers' tree, whose load (49 fF and 90 ps of slew) made all 1,083 ungated registers 110 ps late. Each gate now hangs on its tap through a buffer placed at the tap's driver, so a tree net carries one buffer input rather than the wire to the gate. On the placed database of run base-08a this gives -37.5/+37.6 ps at the slow corner and -21.5/+21.8 ps at the fast corner, with port registers at most 37.6 ps from the mean.
 
 The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typical view). Rather than buffer 1,280 macro inputs, the macro clock pins are taken from the register tree early:
 
 - Each bank's read gate and write gate drive two macro clock pins of 25 fF each. Before the tree is built, each is split into one ``ICGx8DC`` gate per macro, which keeps the slew at the macro pin near that of a register's clock pin.
 - These 32 gates are kept off the clock net while the tree is built. The tree builder would otherwise give them a macro tree of their own and balance them to the registers.
-- After the tree is built, each gate is connected to the tree net whose arrival, with the wire and the gate's delay, brings its macro pins about 60 ps ahead of the mean register arrival (``MACRO_CLOCK_EARLY_PS``). A gate whose pins still come late moves one level up the tree, for up to three rounds.
+- After the tree is built, each gate is connected through a BUFx4 to the tree net whose arrival, with the buffer, the wire and the gate's delay, brings its macro pins about 60 ps ahead of the mean register arrival (``MACRO_CLOCK_EARLY_PS``). A gate whose pins still come late moves one level up the tree, for up to three rounds. The arrivals are read at the slow corner. At the fast corner the whole tree is faster and the advance shrinks with it, so the hold repair after the tree buffers what is left, in the pair channels.
 
 This takes the same time from stage 3 (address to the macro) and gives it to stage 4 (macro data to the read-port registers); at global route in run base-05 the macro inputs kept 161 ps of setup slack and the paths from the macros 651 ps, while hold at the macro write-data inputs was still 20 ps short at FF. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
 
@@ -200,10 +206,48 @@ The RTL is frozen at commit 9ac6792, its last change (the lock table's early clo
 Floorplan
 ---------
 
-The core is sized from the scan-inserted netlist, with ABC's buffers removed: 7,480 um2 of standard cells and 4,494 um2 of macros at 43% starting utilization give a core of 234.576 x 118.800 um (55 steps of 2.16 um, the common multiple of the 0.27 um row and the 0.048 um M4 pitch), about 2:1 with the long side east-west (run base-02). The south strip of the reduced revision is the smallest whole number of steps that reaches 48%: 6 steps (12.96 um) give 48.23%.
+The core is sized from the scan-inserted netlist, with ABC's buffers removed: 8,089 um2 of standard cells and 4,494 um2 of macros at 43% starting utilization give a core of 242.352 x 120.960 um (56 steps of 2.16 um, the common multiple of the 0.27 um row and the 0.048 um M4 pitch), about 2:1 with the long side east-west, and a start of 42.92% (run base-07). The south strip of the reduced revision is the smallest whole number of steps that reaches 48%: 6 steps (12.96 um) give 48.08%.
 
-- Each engine owns one half of the die. Its copy is one row of four bank pairs whose tops lie 10 steps (21.6 um) below the north core edge, leaving the band above for the read-port, slot and operand registers.
-- The two macros of a pair face each other across an 11.8 um channel (R180 on the left, MX on the right), so read data leaves at the top of the channel towards the crossbar and the write pins lie lower, towards the refill stage. Neighbouring pairs stand back to back, 0.872 um apart.
-- The front ends sit at the west edge next to the sequencer pins; the lock table, the refill unit and the AXI side fill the south half, and the fabric domain stays at the south centre beside the AXI pins.
-- West pins lie between 25.3 um and 63.6 um below the north edge, above the strip, so the reduced revision keeps every north and west pin and the macro rows where they are, counted from the north-west corner.
-- The grid has M1/M2 rails, M5/M6 straps with two VDD and two VSS M5 straps over each macro, and M8/M9 straps that carry the supply pins. Signals route on M2 to M7.
+- Each engine owns one half of the die. Its copy is one row of four bank pairs whose tops lie 13 steps (28.08 um) below the north core edge. The band above holds the read-port registers, the bank-to-port multiplexers, the crossbar, and the slot and operand registers.
+- The two macros of a pair face each other across a 12.8 um channel (R180 on the left, MX on the right), so read data leaves at the top of the channel towards the crossbar and the write pins lie lower, towards the refill stage. Neighbouring pairs stand back to back, 0.872 um apart.
+- The front ends sit at the west edge next to the sequencer pins; the lock table, the refill unit and the AXI side fill the south part, and the fabric domain stays at the south centre beside the AXI pins.
+- West pins start just under the macro rows and run down to 20.9 um above the die's south edge. The strip's top lies 14.0 um above that edge (the 1.08 um core margin and 12.96 um), so the lowest west pin clears it by 6.9 um and the reduced revision keeps every north and west pin and the macro rows where they are, counted from the north-west corner. West pins lie on M4 and north and south pins on M5, whose pitches divide the 2.16 um step and the 0.432 um column, so no pin falls off its track in either revision.
+- The grid has M1/M2 rails, M5/M6 straps with two VDD and two VSS M5 straps over each macro, and M8/M9 straps that carry the supply pins. Signals route on M2 to M7. M1 carries only the cells' own pins, so the router starts on M2.
+
+Band above the macros
+~~~~~~~~~~~~~~~~~~~~~
+
+The band height is set by the crossbars' east-west wiring, not by the area of the cells in it. Per engine, each of the 512 channel bits (four read ports of 128 bits) reaches all 15 slot multiplexers, which are spread along the engine's 121 um half. About 512 nets per engine therefore cross the half from end to end whatever the band's height, so their share of the band's tracks falls as the band grows.
+
+We measured run base-07, whose band was 10 steps (21.6 um), on its placed database and its routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - band
+     - south of the macros
+   * - standard cells
+     - 2,217 um2 at 42% of the band's area
+     - 5,700 um2 at 36%
+   * - signal pins per um2
+     - 10.8 (busiest rows)
+     - 9.2
+   * - routed M4 length, share of the tracks
+     - 51 to 57% (50.7% on average over the band)
+     - 18 to 31%
+   * - routed M2 and M3 length, share of the tracks
+     - 33% and 47%
+     - 19% and 28%
+   * - routed M6 length, share of the tracks
+     - 33% on average
+     - 1 to 10% (up to 38% next to the row)
+   * - router markers after two passes, per 2.16 um row
+     - 300 to 537
+     - 20 to 100
+
+Cell density in the band was only a little above the core's (9,653 um2 of placed cells over the 24,821 um2 that the macros leave, 39%), but the markers followed the wiring. They stayed near the south's level where the routed wires filled up to about 40% of the M4 tracks and climbed steeply above that, at the mouths of the pair channels as well as in the band. The band's east-west demand was 10 steps at 50.7%, so holding it to 40% on average takes 10 x 50.7 / 40 = 12.7 steps, and holding its busiest row (57%) to 40% would take 14.3 steps. We use 13 steps (28.08 um) and check the busiest rows at global route, because every step added to the band comes out of the reduced revision's south part. At this height the band's cells fill 33% of it, which leaves room for the bank-to-port multiplexers beside the read-port registers. These multiplexers gather each port's 128 bits from four pairs spread over the half, so they belong above the row, where the four channels' read data meet, rather than in any one pair channel. The pair channels keep only the first buffers on the read data and hold buffers.
+
+The macro row moves 3 steps south, so the part south of the row (below its halo) shrinks from 64.7 um to 58.2 um in the base revision and to 45.2 um in the reduced one. Its 5,700 um2 of logic then fills 40% of it in the base revision and 52% in the reduced one, which is the densest part of that revision and is what its placement density is set for. The west pins move south with the row and still end 6.9 um above the strip. Both revisions keep the row 13 steps below the north edge, so every north and west pin and every macro keeps its place counted from the north-west corner.
+
+Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it.

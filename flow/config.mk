@@ -57,7 +57,10 @@ export CORE_UTILIZATION_PCT = 43
 export REDUCED_UTILIZATION_PCT = 48
 export HEIGHT_STEP_UM = 2.16
 export CORE_MARGIN_UM = 1.08
-export MACRO_TOP_STEPS = 10
+# The band above the macro rows holds the read-port registers, both
+# crossbars and the operand registers. Its height follows from the
+# crossbars' east-west wiring, as derived in the specification.
+export MACRO_TOP_STEPS = 13
 export PAIR_CHANNEL_MIN_UM = 8.64
 export PAIR_GAP_UM = 0.872
 export MACRO_ROWS_HALO_X = 1.08
@@ -69,8 +72,16 @@ export PIN_GROUP_GAP_TRACKS = 4
 # PLACEMENT
 # At 0.60 the logic packed to 60-77% locally while the east half stayed
 # empty, and detailed routing (run base-05) ended its first pass with 39,334
-# markers, mostly M2 end-of-line keep-outs. At 0.45 it spreads over the core.
-export PLACE_DENSITY = 0.45
+# markers. Run base-07 placed at 0.45, and half of its markers were still M2
+# end-of-line keep-outs between the pins of abutting cells, in the south as
+# much as above the macros. One free site on each side of every cell leaves
+# the M2 ends room. The padding counts in the placer's density, so 0.55 with
+# it spreads the cells about as far as 0.45 did without.
+# With the padding the cells fill 46% of the free core. At 0.55 the placer
+# left the south-east of the core empty, at 0.50 it fills the core.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 # The placer's own routability estimate reads about 1.25 here while global
 # routing shows no overflow, so its cell inflation only costs time and slack.
@@ -93,15 +104,24 @@ export MACRO_CLOCK_EARLY_PS = 60
 # The SDC's 8 ps hold uncertainty is the only hold margin.
 export HOLD_SLACK_MARGIN = 0
 export HOLD_BUFFER_PERCENT = 10
+export HOLD_REPAIR_ROUNDS = 4
 # Repair after the tree works on every failing endpoint at both corners,
 # about 14 s an iteration here, so it is capped.
 export CTS_SETUP_ITERATIONS = 50
 
 # GLOBAL ROUTE
+# The layer capacities are set at the floorplan and again before global
+# routing, so that a database floorplanned with other settings routes with
+# these.
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # Timing is repaired after the tree only, since repair on global-route
 # parasitics doubles the stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+# Extraction at sign-off read base-07's worst setup path 13.5 ps worse than
+# global route; the repair on global-route parasitics keeps this margin.
+export GRT_SETUP_MARGIN_PS = 15
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
@@ -110,9 +130,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The router's first pass takes 48 minutes here and leaves about 33,000
-# markers, mostly M2 end-of-line keep-outs, and later passes clear them
-# slowly (runs base-05 and base-07). The router is stopped after its passes
-# 0 and 1, so that the final stage, the views and sign-off run on the
-# result; the markers stand as open items.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to its own end (64 passes at most). Its first pass took
+# 48 minutes in run base-07 and left 32,833 markers.

@@ -71,6 +71,56 @@ if {[file exists $congestion]} {
     close $rpt
 }
 puts $out "congested_gcells_2d $hot"
+
+# WIRING BY REGION
+# Global-route wire length on each layer as a share of its tracks, above the
+# macro rows (band), beside them (row) and south of them. The router's
+# markers in run base-07 followed this share in the band.
+set guides $::env(REPORTS_DIR)/place.guide
+write_guides $guides
+set macro_top 0
+set macro_bottom 1e12
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set layers {M2 M3 M4 M5 M6 M7}
+set regions {band row south}
+set height(band) [expr {[$core yMax] - $macro_top}]
+set height(row) [expr {$macro_top - $macro_bottom}]
+set height(south) [expr {$macro_bottom - [$core yMin]}]
+foreach region $regions {
+    foreach layer $layers {
+        set used($region,$layer) 0.0
+    }
+}
+set file [open $guides]
+while {[gets $file line] >= 0} {
+    if {[llength $line] != 5} {
+        continue
+    }
+    lassign $line x0 y0 x1 y1 layer
+    if {$layer ni $layers} {
+        continue
+    }
+    set y [expr {($y0 + $y1) / 2}]
+    set region [expr {$y >= $macro_top ? "band" : ($y >= $macro_bottom ? "row" : "south")}]
+    set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
+    set length [expr {$direction eq "HORIZONTAL" ? $x1 - $x0 : $y1 - $y0}]
+    set used($region,$layer) [expr {$used($region,$layer) + $length}]
+}
+close $file
+foreach region $regions {
+    set line "wiring_$region"
+    foreach layer $layers {
+        set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+        set tracks [expr {double([$core dx]) * $height($region) / $pitch}]
+        append line [format " %s %.1f%%" $layer [expr {100.0 * $used($region,$layer) / $tracks}]]
+    }
+    puts $out $line
+}
 puts $out $paths
 close $out
-puts [exec head -9 $report]
+puts [exec head -12 $report]
