@@ -36,13 +36,13 @@ ci: lint four-state function ci-flow ci-reduced
 # sign-off and the project's own checks on the final layout. Every check
 # runs, and any failure fails the target.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_CHECKS = four-state scan-shift check-start check-slvt check-floorplan signoff-run \
+SIGNOFF_CHECKS = four-state scan-shift check-start check-slvt check-floorplan check-clocks signoff-run \
 	$(if $(filter reduced,$(REVISION)),pin-check)
 
 signoff:
 	$(MAKE) place
 	$(MAKE) finish scan-netlist views
-	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_BUILD)/out/$(FLOW_NICKNAME).spef
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_NICKNAME)

@@ -97,7 +97,7 @@ FLOW_SIGNOFF_CONFIG = signoff/$(FLOW_NICKNAME).toml
 $(FLOW_SETTINGS): flow/config.mk flow/flow.mk
 	$(ORFS) $(addprefix print-,$(SETTING_NAMES)) > $@
 
-.PHONY: place-report layout-image scan-netlist check-start check-slvt check-floorplan pin-check flow-gate signoff-early ci-flow
+.PHONY: place-report layout-image scan-netlist check-start check-slvt check-floorplan check-clocks pin-check flow-gate signoff-early ci-flow
 
 check-start:
 	NETLIST_ODB=$(SCAN_NETLIST_ODB) LAYOUT_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(START_TARGET) \
@@ -118,6 +118,16 @@ PIN_REDUCED_ODB ?= $(CURDIR)/build/reduced/results/asap7/lompoc_kc_reduced/base/
 
 pin-check:
 	BASE_ODB=$(PIN_BASE_ODB) REDUCED_ODB=$(PIN_REDUCED_ODB) $(OPENROAD) scripts/pin_check.tcl
+
+# Every core_clk and fabric_clk register within the window that the
+# specification derives for the tree, at both corners.
+CHECK_SPEF ?=
+CLOCK_WINDOW_PS = 40
+
+check-clocks: $(FLOW_VARS)
+	$(FLOW_ENV) LAYOUT_ODB=$(CHECK_ODB) SPEF_FILE=$(CHECK_SPEF) CORNERS="WC BC" ARRIVAL_WINDOW_PS=$(CLOCK_WINDOW_PS) \
+		PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc LAYER_PARASITICS_FILE=$(CURDIR)/flow/parasitics.tcl \
+		$(OPENROAD) scripts/clock_arrivals.tcl
 
 flow-gate: $(FLOW_VARS)
 	$(FLOW_ENV) LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SDC_FILE=$(CURDIR)/constraints/lompoc_kc.sdc \

@@ -82,13 +82,23 @@ if {![llength $taps]} {
 }
 
 # TAP CHOICE
+# Each gate hangs on its tap through a buffer placed at the tap's driver, so
+# the tree net carries one buffer input rather than the wire to the gate.
+# Unbuffered taps on the delay chain in front of the ungated registers' tree
+# loaded it by up to 49 fF and made all of those registers 110 ps late.
 set register_mean [mean_clock_arrival core_clk WC]
 set dbu [$block getDefUnits]
-set gate_delay 45.0
+set gate_delay 65.0
 set ps_per_um 1.0
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach gate_name [dict keys $gates] {
     set gate [$block findInst $gate_name]
-    set clock_pin [$gate findITerm CLK]
+    set tap_buffer [odb::dbInst_create $block $tap_master ${gate_name}_tap]
+    set tap_net [odb::dbNet_create $block ${gate_name}_tap]
+    $tap_net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $tap_net
+    [$gate findITerm CLK] connect $tap_net
+    set clock_pin [$tap_buffer findITerm A]
     lassign [$gate getLocation] gate_x gate_y
     set target [expr {$register_mean - $early - $gate_delay}]
     set best ""
@@ -110,7 +120,11 @@ foreach gate_name [dict keys $gates] {
         utl::error FLW 912 "no core_clk tree net early enough for $gate_name"
     }
     $clock_pin connect $best
+    lassign [[[$best getFirstOutput] getInst] getLocation] tap_x tap_y
+    $tap_buffer setLocation $tap_x $tap_y
+    $tap_buffer setPlacementStatus PLACED
 }
+source $::env(FLOW_DIR)/global_connect.tcl
 
 # REFINEMENT
 # A gate whose macro pin still comes later than planned moves one level up
@@ -151,7 +165,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {[macro_pin_arrival $gate] <= $latest_allowed} {
             continue
         }
-        set clock_pin [$gate findITerm CLK]
+        set clock_pin [[$block findInst ${gate_name}_tap] findITerm A]
         set parent [parent_net [$clock_pin getNet]]
         if {$parent eq "" || [$parent getName] eq "core_clk"} {
             continue
@@ -177,7 +191,7 @@ foreach inst [$block getInsts] {
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
         set gate [[$iterm getNet] getFirstOutput]
-        set tap_net [[[$gate getInst] findITerm CLK] getNet]
+        set tap_net [[[$block findInst "[[$gate getInst] getName]_tap"] findITerm A] getNet]
         set tap_arrival [late_arrival [iterm_name [$tap_net getFirstOutput]]]
         set pin_arrival [late_arrival [iterm_name $iterm]]
         puts [format "%-48s %8.1f %8.1f %8.1f" [iterm_name $iterm] $tap_arrival $pin_arrival [expr {$register_mean - $pin_arrival}]]

@@ -18,7 +18,7 @@ if {$::env(CTS_SETUP_ITERATIONS) > 0} {
 # Most hold misses are scan links and input ports into gated registers.
 # Past about a tenth of the cells in new buffers the repair stops gaining,
 # so it is capped there.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+source $::env(FLOW_DIR)/hold_repair.tcl
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/global_connect.tcl

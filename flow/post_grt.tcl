@@ -1,13 +1,18 @@
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Global-route wires read setup about 75 ps worse than the placement estimate
 # that the repair after the tree worked on (run base-07: -85.0 ps, TNS
-# -4.9 ns), and the repair after the tree stops with hold misses left
-# (-93.9 ps on scan links behind early gated groups). Setup is repaired
-# first, then hold, which a second pass clears without costing setup.
+# -4.9 ns). Slew and load come first: in base-07 a select net that
+# placement had buffered reached 511 ps once routed.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+repair_design -verbose
+
+# Sign-off's extraction read the worst setup path of base-07 13.5 ps worse
+# than global route did (-20.6 against -7.1 ps), so setup is repaired to a
+# margin that covers that gap.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+
+source $::env(FLOW_DIR)/hold_repair.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
