@@ -176,6 +176,8 @@ Every register of a clock must lie within 40 ps of that clock's mean arrival at 
 
 In run base-07 the window was -68/+82 ps at the slow corner before repair. Most of it came from the macro clock taps below, not from the tree builder: 9 of the 32 macro clock gates had been tapped from the delay chain in front of the ungated registers' tree, whose load (49 fF and 90 ps of slew) made all 1,083 ungated registers 110 ps late. Each gate now hangs on its tap through a buffer placed at the tap's driver, so a tree net carries one buffer input rather than the wire to the gate. On the placed database of run base-08a this gives -37.5/+37.6 ps at the slow corner and -21.5/+21.8 ps at the fast corner, with port registers at most 37.6 ps from the mean.
 
+Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps.
+
 The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typical view). Rather than buffer 1,280 macro inputs, the macro clock pins are taken from the register tree early:
 
 - Each bank's read gate and write gate drive two macro clock pins of 25 fF each. Before the tree is built, each is split into one ``ICGx8DC`` gate per macro, which keeps the slew at the macro pin near that of a register's clock pin.

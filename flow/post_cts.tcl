@@ -6,6 +6,7 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 source $::env(FLOW_DIR)/macro_clock_taps.tcl
+source $::env(FLOW_DIR)/clock_leaf_split.tcl
 
 # REPAIR
 repair_clock_nets
