@@ -37,6 +37,7 @@ CORNERS ?= WC BC
 export CORNERS
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The stock FAx1/HAxp5 adder map gives slow carry chains at this size, and
@@ -54,6 +55,8 @@ export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export CORE_UTILIZATION_PCT = 43
+# Core of run base-07, fixed at RTL freeze (commit 9ac6792).
+export CORE_OUTLINE_UM = 242.352 120.960
 export REDUCED_UTILIZATION_PCT = 48
 export HEIGHT_STEP_UM = 2.16
 export CORE_MARGIN_UM = 1.08

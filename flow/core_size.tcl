@@ -34,6 +34,17 @@ set height_steps [expr {int(round(sqrt($core_area / 2.0) / $step))}]
 set core_height [expr {$height_steps * $step}]
 set core_width [expr {ceil($core_area / $core_height / $column - 1e-9) * $column}]
 
+# The outline was fixed at RTL freeze. A later netlist keeps it as long as
+# it starts within half a point of the target.
+if {[info exists ::env(CORE_OUTLINE_UM)] && $::env(CORE_OUTLINE_UM) ne ""} {
+    lassign $::env(CORE_OUTLINE_UM) core_width core_height
+    set height_steps [expr {int(round($core_height / $step))}]
+    set start [expr {100.0 * $used / ($core_width * $core_height)}]
+    if {abs($start - $::env(CORE_UTILIZATION_PCT)) > 0.5} {
+        utl::error FLW 914 [format "the netlist starts at %.2f%% in the fixed outline, not within 0.5 of %s%%" $start $::env(CORE_UTILIZATION_PCT)]
+    }
+}
+
 # SOUTH STRIP
 set reduced_target [expr {$::env(REDUCED_UTILIZATION_PCT) / 100.0}]
 set strip_steps 0

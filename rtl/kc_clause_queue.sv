@@ -205,8 +205,10 @@ module kc_clause_queue
   // WINDOW SIZES
   // Sizes are read for the queued header that loads next, so they are in place when it arrives at
   // the port. A header taken straight from the clause interface gets its sizes one edge later, and
-  // until then its misses do not ask the allocator; its hits lock at once. A descriptor write
-  // granted at this edge is forwarded into the sizes being loaded and into those kept.
+  // until then its misses do not ask the allocator; its hits lock at once. Its arrival therefore
+  // neither opens the gate nor loads the sizes, which keeps the clause interface off the size
+  // registers. A descriptor write granted at this edge is forwarded into the sizes being loaded
+  // and into those kept.
   // A granted packet holds the lookups, so in a write cycle a load can only follow a header with
   // nothing left to lock, and the data select avoids the late allocation grant.
   // The gate opens on the early forms of the three loads. The value for a write cycle comes from
@@ -216,13 +218,13 @@ module kc_clause_queue
   logic size_write_load;
 
   assign size_take = !size_ready_q && search_valid_q;
-  assign size_renew = search_load || size_take;
+  assign size_renew = (search_load && search_queued) || size_take;
   assign size_write_load = !size_ready_q || (search_queued && (!search_valid_q || &(~window_valid | window_locked_q)));
   assign size_ready = size_ready_q;
 
   kc_clock_gate u_size_gate (
     .clk         (clk),
-    .enable      (search_next || descriptor_offer || size_take),
+    .enable      (search_queued || descriptor_offer || size_take),
     .test_enable (scan_en),
     .gated_clk   (size_clk)
   );
