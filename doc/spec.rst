@@ -203,7 +203,7 @@ The design is flat, so the flat timing across a hierarchy that a partitioned des
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9ac6792, its last change (the lock table's early clock-gate enables). The routed base revision and the reduced revision are built from it. From here on an RTL change needs a reason from a report, a review finding or a failing test, and the run record that follows it names that reason.
+The RTL was frozen at commit 9ac6792 (the lock table's early clock-gate enables), and the outline with it: a core of 242.352 x 120.960 um. Since then one change has been made, at commit ce04f69, with sign-off's setup report of run base-07 as its reason: a header taken straight from the clause interface no longer loads the window sizes, which keeps the clause interface off the size registers (runs/rtl-size-load.rst). The base and reduced revisions are built from that commit, in the frozen outline. Any further RTL change needs a reason from a report, a review finding or a failing test, and the run record that follows it names that reason.
 
 Floorplan
 ---------
