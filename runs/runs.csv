@@ -13,3 +13,8 @@ base-07,c3700e4,clock tree,+0.7,n/a,0.0,-93.9,n/a,n/a,n/a,n/a,n/a
 base-07,a63939e,global route,-7.1,n/a,-31.3,-56.4,0,n/a,n/a,n/a,n/a
 base-07,c15b74f,detailed route (passes 0 and 1),n/a,n/a,n/a,n/a,n/a,6744,n/a,n/a,n/a
 base-07,9df5202,sign-off (make signoff),-20.6,n/a,-845.5,-72.4,0,6057,9653.3,48.68,67975
+base-08a,2867e53,place (padding 1; density 0.55),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+base-08b,2867e53,place (no padding; density 0.45),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+base-08c,2867e53,place (padding 1; density 0.50; routability mode),27.6,64.8,0.0,-0.0,0,n/a,8685.3,44.96,58237
+base-08d,2867e53,place (padding 1; density 0.50),10.3,68.4,0.0,-0.0,0,n/a,8678.0,44.93,58134
+base-08,93d8bf1,clock tree (from base-08d),+7.7,n/a,0.0,-0.5,n/a,n/a,n/a,n/a,n/a
