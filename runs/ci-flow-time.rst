@@ -35,3 +35,15 @@ Every check passed in both runs. The early run's own lines were::
    SIGNOFF PARTIAL lompoc_kc (not signed off): 5 passed
 
 The time of the other CI steps was not measured here.
+
+CI with the reduced revision
+----------------------------
+
+From commit c016093 CI also floorplans the reduced revision from a netlist written out of the base's CI database and runs sign-off's early check, the start utilization and the pin check on it (``make ci-reduced``). ``.ci/run`` on a fresh clone of commit 93d8bf1, with an empty home folder, took 20 min 50 s in all and passed every step::
+
+   PASS  mutants      2 of 2 items passed, 447 s
+   PASS floorplan_check: ..., start 42.92%, 16 macros, 1679 pins, 10331 flops on 16 chains
+   PASS start_utilization: 48.08% (12583.4 um2 of cells and macros in 26174.0 um2 of core), target 48%
+   PASS pin_check: 1677 signal pins (394 west, 962 north, 321 south, 0 east) and 2 supply pins match, die 12.960 um shorter, ...
+
+The reduced step took between 256 and 281 s in two trial runs. The total is slightly over the 20 minutes that CI aims at.
