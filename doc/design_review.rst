@@ -126,7 +126,7 @@ The floorplan change that moved the macro rows from 10 to 13 steps below the nor
      - The reduced revision keeps the row 13 steps below the north edge, so its south part shrinks from 64.7 um to 45.2 um for the same 5,700 um2 of logic. Signal pins rise to about 13 per um2 and the south's east-west wiring (refill write data to all 16 macros) to 26 to 44% of the M4 tracks, near the level at which base-07's band piled up markers.
      - high
      - the reduced revision is placed and globally routed with the band at 13 steps, and its south part is judged by the same wiring figures per region as the base's band before the band is kept
-     - reduced revision placement with the place report's wiring per region
+     - run reduced-03: no overflow; south M2 51%, M3 40%, M4 35%, below the band's share in both revisions
    * - P2
      - The band was sized on the average M4 share (10 x 50.7 / 40 = 12.7 steps). Its busiest rows carried 57%, which at 13 steps is still 43.8%, above the 40% at which markers climbed.
      - medium

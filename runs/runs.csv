@@ -18,3 +18,4 @@ base-08b,2867e53,place (no padding; density 0.45),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/
 base-08c,2867e53,place (padding 1; density 0.50; routability mode),27.6,64.8,0.0,-0.0,0,n/a,8685.3,44.96,58237
 base-08d,2867e53,place (padding 1; density 0.50),10.3,68.4,0.0,-0.0,0,n/a,8678.0,44.93,58134
 base-08,93d8bf1,clock tree (from base-08d),+7.7,n/a,0.0,-0.5,n/a,n/a,n/a,n/a,n/a
+reduced-03,ce04f69,place,44.7,70.5,0.0,-0.0,0,n/a,8775.4,50.70,58872
