@@ -177,18 +177,20 @@ ci-reduced-early:
 	signoff run $(FLOW_SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(FLOW_RESULTS)/2_floorplan.odb --out $(FLOW_BUILD)/signoff-early
 
 # HAND-OFF VIEWS
-# Netlist, DEF, abstract, parasitics, a Liberty view for each corner and a
-# pin table from the final database, with the GDS, constraints and
-# synthesized netlist beside them. Each corner is written in its own session
-# with only its Liberty read, because with both corners loaded the fast view
-# takes the slow clock-to-output.
+# Netlist, DEF, abstract, parasitics, a Liberty view for each sign-off
+# corner, an SDC for each mode and a pin table from the final database, with
+# the GDS and synthesized netlist beside them. Each corner's Liberty is
+# written in its own session with only that corner read, because with
+# several corners loaded the fast view takes the slow clock-to-output.
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_OUT ?= $(FLOW_BUILD)/out
 VIEWS_NAME = $(VIEWS_OUT)/$(FLOW_NICKNAME)
-VIEWS_FILES = $(addprefix $(VIEWS_NAME),.v .def .lef .spef _slow.lib _fast.lib .sdc .gds .odb .synth.v .pins)
+VIEWS_FILES = $(addprefix $(VIEWS_NAME),.v .def .lef .spef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc \
+	.gds .odb .synth.v .pins)
 VIEWS_ENV = $(FLOW_ENV) VIEWS_ODB=$(VIEWS_ODB) VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBRARY=$(FLOW_NICKNAME) \
-	VIEWS_SDC=$(CURDIR)/constraints/lompoc_kc.sdc
+	VIEWS_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
+	VIEWS_LIBS_slow="$$WC_LIB_FILES" VIEWS_LIBS_typ="$$TC_LIB_FILES" VIEWS_LIBS_fast="$$BC_LIB_FILES"
 
 .PHONY: views
 
@@ -196,10 +198,12 @@ views: $(FLOW_VARS)
 	mkdir -p $(VIEWS_OUT)
 	rm -f $(VIEWS_FILES)
 	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl
-	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_LIBS="$$WC_LIB_FILES" $(OPENROAD) flow/views_timing.tcl
-	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIBS="$$BC_LIB_FILES" $(OPENROAD) flow/views_timing.tcl
+	$(VIEWS_ENV) VIEWS_CORNERS=slow $(OPENROAD) flow/views_timing.tcl
+	$(VIEWS_ENV) VIEWS_CORNERS=typ $(OPENROAD) flow/views_timing.tcl
+	$(VIEWS_ENV) VIEWS_CORNERS=fast $(OPENROAD) flow/views_timing.tcl
+	$(VIEWS_ENV) VIEWS_CORNERS="slow typ fast" VIEWS_MODE=func $(OPENROAD) flow/views_timing.tcl
+	$(VIEWS_ENV) VIEWS_CORNERS="slow typ fast" VIEWS_MODE=shift $(OPENROAD) flow/views_timing.tcl
 	LAYOUT_ODB=$(VIEWS_ODB) PINS_FILE=$(VIEWS_NAME).pins $(OPENROAD) scripts/pin_order.tcl
-	cp constraints/lompoc_kc.sdc $(VIEWS_NAME).sdc
 	cp $(VIEWS_GDS) $(VIEWS_NAME).gds
 	cp $(VIEWS_ODB) $(VIEWS_NAME).odb
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(VIEWS_NAME).synth.v
