@@ -1,0 +1,46 @@
+Base revision on the changed RTL: clock tree and global route
+=============================================================
+
+Run ``base-09`` took the RTL of commit ce04f69 (the window sizes no longer load on a header's arrival, runs/rtl-size-load.rst) from synthesis through placement, the clock tree and global routing, with the flow of that commit: the frozen outline, macro rows 13 steps below the north edge, one site of padding, density 0.50, buffered macro clock taps, split leaf nets, hold repair repeated while it gains, and repair on global-route parasitics with slew first and a 15 ps setup margin.
+
+.. image:: base-09-placed.png
+
+Placement
+---------
+
+::
+
+   [INFO FLW-0911] cells 8179.9 um2, macros 4494.3 um2, core 242.352 x 120.960 um (56 steps), start 43.23%, strip 6 steps (12.96 um) for 48.42%
+   [INFO FLW-0934] scan stitch: 16 chains, 8156 core_clk and 2175 fabric_clk flops, 32 port buffers, chain ends at most 128.1 um from their pins
+
+With ideal clocks at SS the placed design meets by 57.3 ps on ``core_clk`` (base-08d, the same flow on the frozen RTL: +10.3 ps). The eleven-gate paths from ``seqN_clause_data`` to ``window_size_q`` are gone. Global-route wiring per region is that of base-08d within a point (band M2 55.0%, M3 47.3%, M4 46.0%).
+
+Clock tree
+----------
+
+The leaf split added 118 buffers. Setup before repair had only 9 failing endpoints (base-08: 282, base-07: 1,127), all clock-gate enables fed from the west ports, worst -73.0 ps at ``u_lock_table.g_engine[1].u_queue.g_header[3].u_gate.u_icg/ENA``; repair took them to +0.7 ps. Hold repair found 2,568 endpoints at -70.5 ps and cleared them in one round with 2,781 buffers::
+
+   [INFO FLW-0940] hold repair round 1: worst hold -70.5 -> 0.0 ps
+   worst slack max 0.7
+   worst slack min 0.0
+   tns max 0.0
+
+``make check-clocks`` on the tree stage's database (placement estimate) fails the specification's window, while the port registers stay inside sign-off's 50 ps::
+
+   SUMMARY core_clk WC mean 433.2 low -41.6 high +53.1 port 45.3 slew 39.9 buffers 1455
+   FAIL clock_arrivals: core_clk at WC spreads -41.6/+53.1 ps, beyond +-40 ps
+   SUMMARY core_clk BC mean 248.7 low -22.0 high +28.2 port 21.3 slew 29.6 buffers 1455
+   SUMMARY fabric_clk WC mean 301.2 low -40.3 high +11.8 port 40.3 slew 37.6 buffers 424
+   FAIL clock_arrivals: fabric_clk at WC spreads -40.3/+11.8 ps, beyond +-40 ps
+
+The late end is the lock table's entry tag gates (+43 to +45 ps) and one read-port group of engine 0 (+47 ps); the early end the other engine's first read port and two slot groups (-35 ps). The clock-pin slew, 79.4 ps at SS on base-08a's tree before the leaf split, is 39.9 ps.
+
+Global route
+------------
+
+Global routing ended with no overflow (M2 58.0%, M3 53.7%, M4 55.2%, M5 37.8%, M6 50.0%, M7 13.3% of their resources). On global-route parasitics the placement's slew repair found 79 nets and buffered them (125 buffers), and setup read -91.6 ps on 1,002 endpoints within the 15 ps margin::
+
+   0*  WNS -91.571  u_lock_table.g_engine[0].u_queue.g_header[1].u_gate.u_icg/ENA
+   7*  WNS -54.522  u_front1.u_skid_gate.u_icg/ENA
+
+The worst paths run from the west ports to the enables of the header slots' and the skid register's clock gates. A gate's clock pin arrives up to about 170 ps before the mean register arrival, because the tree builder puts two or three buffer levels behind every gate, while the input delay of 450 ps counts from the mean. Those paths therefore have about 330 ps from the pin to the gate's enable, less its 53 ps setup time.

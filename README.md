@@ -2,40 +2,32 @@
 
 Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two SIMD engines, holds 512 vec4 constants in two copies of four banks (16 `fakeregfile_128x64` macros), locks the constant-buffer windows that each clause names in a shared lock table of 16 entries, and fetches missing windows from L2 over an AXI4 read port on an asynchronous fabric clock. Each engine takes one bundle of four reads per clock and delivers fifteen 32-bit operands six cycles later. The block is built flat in ASAP7 with OpenROAD-flow-scripts at 1.0 GHz on `core_clk` (SS, 0.63 V, 100 C, 5% OCV) and 800 MHz on `fabric_clk`.
 
-![placed layout of the base revision, run base-07](runs/base-07-placed.png)
+![routed layout of the base revision, run base-07](runs/base-07-routed.png)
 
-**Status: not signed off.** Run base-07 took the frozen RTL (commit 9ac6792) to a routed database and GDS, with the router stopped after two passes and 6,744 markers left, and `make signoff` ran the views, the project's checks and the whole `signoff` on it. It passes 23 of the 30 checks; setup misses by 20.6 ps at SS and hold by up to 72.4 ps, and routing, DRC, LVS, the clock tree's port skew and slew, data slew and the record are open (signoff/pending). See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** The last whole sign-off ran on run base-07 (RTL 9ac6792): 23 of 30 checks pass, and setup, hold, routing, DRC, LVS, clock port skew and slew, data slew and the record stay open (signoff/pending). Since then the floorplan, the clock tree, the repair and the scan ports were reworked at their causes, and one RTL change was made after the freeze with sign-off's setup report as its reason (commit ce04f69). Run base-09 carries all of it through global routing; its detailed routing and a new `make signoff` are the next steps. The reduced revision is placed (run reduced-03) but not routed. See "Closed and open" below.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | base revision | reduced revision |
 |---|---|---|---|
-| reads per clock, conflict-free | 8.0 | 8.000 (8.000 on long clauses and on clauses of 1 to 4 bundles) | `signoff --only lock,design,bench`, `+test=workload`, bench ee47b68 |
-| request-to-operand latency | at most 6 cycles | 6 | same run |
-| bench runs passing on the RTL | all | 11 of 11 | bench ee47b68; `.ci/run` at a63939e |
-| gate-level runs on the synthesized and final netlists | all, from three random starts and all ones | all 22 runs pass on both | `make signoff`, run base-07, bench ee47b68 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff --only mutants,coverage`, bench ee47b68 |
-| line and branch coverage | 90% | 100% (430 lines, 183 branches) | same run |
-| cells (synthesis) | about 50,000 | 54,751 with six clause slots (10,351 flip-flops); 56,601 with the early clock-gate enables | runs/lock_entries.rst; RTL 9ac6792 |
-| starting utilization, base | 43% | 42.92% (core 242.352 x 120.960 um, 56 steps of 2.16 um; strip 6 steps for 48.08%) | runs base-06 and base-07, RTL 9ac6792 |
-| placed setup slack, ideal clocks | -50 ps or better | -9.7 ps core_clk (SS, 5% OCV, placement density 0.45) | run base-07 |
-| global-route overflow | 0 | 0 (31.6% of M2 to M7 in use) | run base-07 |
-| SLVT share | at most 28% of cells | 10.98% at global placement | CI flow, commit a63939e |
-| setup slack after the tree, estimated wires | 0 | -131.1 ps before repair, +0.7 ps after | run base-07 |
-| setup slack at global route | 0 | -85.0 ps before repair there, -7.1 ps after (TNS -31 ps) | run base-07 |
-| hold slack after the tree / at global route | 0 | -93.9 ps / -56.4 ps (scan links behind early clock-gate groups) | run base-07 |
-| macro clock pins ahead of the register mean | about 60 ps | 20 to 113 ps | run base-07 |
-| detailed-routing markers | 0 | 32,833 after the router's first pass, 6,744 after its second (most in the band above the macros) | run base-07 |
-| starting utilization, reduced | 48% | 48.21%, north, west and south pins and macros unchanged | run reduced-02 (three-slot RTL), commit 6f22a4b |
-| setup slack, extracted, func | 0 | -20.6 ps at SS, +207.8 ps at FF | `make signoff`, run base-07 |
-| hold slack, extracted | 0 | func -11.3 ps (SS), -50.0 ps (FF); shift -72.4 ps (SS), -50.0 ps (FF) | same run |
-| static IR drop | at most 3% per rail | 1.63% VDD, 1.79% VSS | same run |
-| power in the workload | (IR at 2 mW a macro) | 69.4 mW (41.2 mW macros, 7.5 mW clock, 2.2 mW leakage) | same run |
-| scan shift through every chain of the final netlist | pass | 16 chains, 780 shift cycles, pass | same run |
-| SLVT share, final layout | at most 28% of cells | 9.35% (6,359 of 67,975 cells) | same run |
-| DRC, LVS, routing | clean | open (see runs/base-07-routed.rst) | same run |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | -20.6 ps at SS, +127.2 ps at TT, +207.8 ps at FF, worst over both clocks (base-07 sign-off) | not routed |
+| hold, func | met at SS, TT, FF | -11.3 ps at SS, -33.7 ps at TT, -50.0 ps at FF, worst over both clocks (base-07 sign-off) | not routed |
+| scan shift (100 MHz) | met | setup +1605.5 ps at SS; hold -72.4 ps at SS, -54.6 ps at TT, -50.0 ps at FF (base-07 sign-off) | not routed |
+| starting utilization | 43% base, 48% reduced | 42.92% (base-07, RTL 9ac6792); 43.23% in the fixed outline (base-09, RTL ce04f69) | 48.42% (reduced-03, RTL ce04f69) |
+| outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
+| static IR drop | at most 3% per rail | 1.63% VDD, 1.79% VSS (base-07 sign-off) | not routed |
+| SLVT share | at most 28% of cells | 9.35% of 67,975 cells (base-07 final layout) | not routed |
+| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells); 6,057 router markers left (base-07, router stopped after two passes) | not routed |
+| cells | about 50,000 | 56,585 synthesized (base-07); 67,975 placed and routed | same netlist |
+| SRAM macros | 16 | 16 | 16 |
+| reads per clock, conflict-free | 8 | 8.000 (workload run, bench on RTL ce04f69) | same RTL |
+| request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
+| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the placed layouts (reduced-03 against base-09) |
+| equivalence | RTL to netlist; reduced to base | pass (base-07 sign-off) | not run |
+| DRC | no class beyond a stock block's | 162 markers beyond a stock block's (base-07 sign-off) | not run |
+| LVS | clean | 362 shorts (base-07 sign-off) | not run |
 
-Figures of run base-07 come from the frozen RTL (commit 9ac6792) and the flow of the commits named in runs/runs.csv; runs/base-07-routed.rst has the details and runs/base-05-first-routed-pass.rst the earlier pass.
+Base-07 figures come from the frozen RTL (commit 9ac6792) and the flow named in runs/base-07-routed.rst; bench figures from `make function` on commit ce04f69. The README was brought up to date at the commit that last changed it. Stage figures (placement, clock tree and global-route slack, clock windows, router markers) are kept in runs/runs.csv and the run records.
 
 ## Using it
 
@@ -43,15 +35,17 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: lint, the four-state simulation, `signoff` lock, design, bench, mutants and coverage, the flow through global placement with its gate, `signoff --early` and the floorplan and scan checks |
+| `make ci` | the landing checks, as `.ci/run` calls them: lint, the four-state simulation, `signoff` lock, design, bench, mutants and coverage, the flow through global placement with its gate, `signoff --early` and the floorplan and scan checks, then the reduced revision's floorplan with its early check, start utilization and pin check |
 | `make bench` | `signoff run signoff/lompoc_kc.toml --only lock,design,bench` |
 | `make model` | the two Murphi models of the lock-table protocol |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
-| `make views` | the hand-off views (netlist, DEF, LEF, SPEF, Liberty for each corner, SDC, GDS) from the final database |
+| `make views` | the hand-off views from the final database: netlist, DEF, LEF, SPEF, Liberty at SS, TT and FF, an SDC per mode, GDS and the pin table |
+| `make check-clocks` | every register within 40 ps of its clock's mean arrival at both corners (the clock-tree window of the specification) |
+| `make pin-check REVISION=reduced` | the reduced revision's pins against the base's, pin by pin |
 | `make scan-shift` | the scan shift simulation through all 16 chains of the final netlist |
 | `make signoff` | the whole flow to GDS and the views, then `signoff` and the project's own checks; fails on any failure |
 
-The test command of CI is `bash .ci/run`.
+The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-off's early check on its floorplanned database (`2_floorplan.odb`), made from a netlist written out of the base's CI database; that database holds everything the revision changes (outline, rows, taps and pins).
 
 ## Documents
 
@@ -60,31 +54,31 @@ The test command of CI is `bash .ci/run`.
 - doc/design_review.rst: the review findings and what covers each
 - doc/verification.rst: the testbench runs and their coverage of the specification
 - doc/protocol.rst: the protocol models
+- doc/integration.rst: integration notes for both revisions
 - runs/: the table of runs and a record of each run that decided something
 
 ## Closed and open
 
-Figures above come from the runs named in the table; the README was last brought up to date at the commit that changed it.
-
 Closed:
 
-- the interface specification, the plan, and the review table, with finding M1 (short clauses held below the bundle rate by three clause slots; six slots now);
-- the RTL of every unit at full size, `LOCK_ENTRIES` = 16 from measured synthesis counts (runs/lock_entries.rst), six clause slots per engine, frozen at commit 9ac6792;
-- the reference model and the self-checking testbench: all eleven runs pass, the workload gives 8.0 reads per clock at 6 cycles, mutants and coverage meet their bars and run in CI (`make function`);
-- gate-level simulation of the synthesized and final netlists from three random starts and all ones, equivalence, crossings, structure, power and IR drop on the routed layout (run base-07);
-- the four-state Icarus check; the scan shift simulation through all 16 chains of the stitched netlist (`make scan-shift`);
-- constraints by mode, floorplan, macro and pin placement, power grid, scan swap and stitching;
-- the clock-tree hooks: the SDC read again with the tree built, macro clock gates split and tapped early from the register tree, setup and hold repair after the tree and on global-route parasitics;
-- the crossings list and the structure allowances in the sign-off configuration (crossings passes on the placed netlist);
-- the two Murphi models of the lock-table protocol (`make model`, doc/protocol.rst);
-- `signoff --early` on the placed database passes its checks;
-- `make signoff` runs end to end on a routed database and GDS (run base-07), with the hand-off views written from it.
+- the interface specification, the plan, and the review table, with finding M1 (six clause slots) and the review of the band above the macros (P1 to P9);
+- the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with one change since, at ce04f69 (runs/rtl-size-load.rst);
+- the reference model and the self-checking testbench: all runs pass on ce04f69, 8.0 reads per clock at 6 cycles, coverage 100% of lines and branches, mutants 2 of 2 items with three listed survivors (`make function`);
+- gate-level simulation, equivalence, crossings, structure, power and IR drop on the routed layout of base-07;
+- the four-state check; the scan shift simulation through all 16 chains;
+- constraints by mode, with every Gray pointer and flag bounded by the shorter period;
+- every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
+- the clock tree's macro taps behind buffers (core_clk before repair: -68/+82 ps in base-07, -37.5/+37.6 ps on base-08a's placement), and leaf nets split so that no clock pin exceeds 40 ps at SS on the placement estimate (base-09: 39.9 ps);
+- repair on global-route parasitics with slew first and a 15 ps setup margin, and hold repair repeated while it gains (base-09 after the tree: setup +0.7 ps, hold 0.0 ps, TNS 0);
+- global routing with capacities that show the crowd above the macros: no overflow in base-08, base-09 and reduced-03;
+- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`);
+- hand-off views at SS, TT and FF with per-mode SDC and pin table, tried on base-07's final database, and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- the clock tree: the tree builder balances the 162 register clock gates against the ungated flip-flops at the gates' pins, so gated groups land from -28 to +45 ps around the ungated mean and share only the clock port with them; this costs about 120 ps of setup on the lock table's paths before repair and leaves hold misses on scan links (runs/base-07-routed.rst);
-- setup at global route (-7.1 ps) and hold (-56.4 ps, scan links into the operand registers), which the repair left;
-- detailed routing: the router, stopped after two passes, leaves 6,744 markers, mostly M2 end-of-line keep-outs, crowded in the band of read-port, crossbar and operand registers above the macros (runs/base-07-routed.rst);
-- the open items of the first whole sign-off run (`make signoff`, run base-07): routing (6,057 markers, 649 shorts), DRC (162 markers beyond a stock block's), LVS (362 shorts), slack, clock port skew and slew, data slew at scan ports, and the record, each with its figure in signoff/pending;
-- the reduced revision beyond placement (it was placed with the three-slot RTL and must start again from the frozen netlist);
-- the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells; the size check is therefore looser than the requirement.
+- the whole sign-off of the reworked base revision: run base-09 has reached global routing; its detailed routing, and then one `make signoff` from a clean checkout, are next. Until then the sign-off figures above are base-07's, and signoff/pending lists them;
+- setup on the clock-gate enables that come from the west ports: the gates' clock pins arrive up to about 170 ps before the mean register arrival, which the port budget counts from, so `seqN_clause_data` to the header and skid gates' enables read -91.6 ps at global route in base-09 before repair (runs/base-09-closure.rst);
+- the clock-tree window: base-09 after the tree reads -41.6/+53.1 ps at SS against the specification's 40 ps (port registers within 45.3 ps of the mean, inside sign-off's 50 ps); `make check-clocks` fails until the late lock-table tag gates and one read-port group are pulled in;
+- the crowd above the macros: a taller band (13 steps) did not spread the read-port registers, multiplexers and crossbar, which the placer keeps within about 17 um of the row (runs/base-08-band.rst); detailed routing of base-09 decides whether padding and the global-route capacities are enough;
+- the reduced revision beyond placement, its equivalence to the base and its sign-off; release 1.0;
+- the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
