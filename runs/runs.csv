@@ -19,3 +19,6 @@ base-08c,2867e53,place (padding 1; density 0.50; routability mode),27.6,64.8,0.0
 base-08d,2867e53,place (padding 1; density 0.50),10.3,68.4,0.0,-0.0,0,n/a,8678.0,44.93,58134
 base-08,93d8bf1,clock tree (from base-08d),+7.7,n/a,0.0,-0.5,n/a,n/a,n/a,n/a,n/a
 reduced-03,ce04f69,place,44.7,70.5,0.0,-0.0,0,n/a,8775.4,50.70,58872
+base-08,93d8bf1,global route (repair stopped; setup before repair),-123.0,n/a,-14978.3,n/a,0,n/a,n/a,n/a,n/a
+base-09,ce04f69,place,57.3,84.4,0.0,-0.0,0,n/a,8769.7,45.25,58903
+base-09,ce04f69,clock tree,+0.7,n/a,0.0,0.0,n/a,n/a,n/a,n/a,n/a
