@@ -44,3 +44,12 @@ Global routing ended with no overflow (M2 58.0%, M3 53.7%, M4 55.2%, M5 37.8%, M
    7*  WNS -54.522  u_front1.u_skid_gate.u_icg/ENA
 
 The worst paths run from the west ports to the enables of the header slots' and the skid register's clock gates. A gate's clock pin arrives up to about 170 ps before the mean register arrival, because the tree builder puts two or three buffer levels behind every gate, while the input delay of 450 ps counts from the mean. Those paths therefore have about 330 ps from the pin to the gate's enable, less its 53 ps setup time.
+
+The repair on global-route parasitics took setup from -91.6 ps to +15.1 ps, its margin (14 buffers, 119 resized, 1 clone), and hold from -55.8 ps on 966 endpoints to 0.0 ps in one round with 919 buffers. The worst hold paths at the start were the macros' read data into the read-port registers of engine 0's second port, the latest group of the tree (+47 ps), and scan links in the front end. After detailed placement and the incremental global route, the stage reports::
+
+   [INFO FLW-0940] hold repair round 1: worst hold -55.8 -> 0.0 ps
+   worst slack max 5.2
+   worst slack min -9.7
+   tns max 0.0
+
+The stage took 48 minutes (base-07: 63). Detailed routing of base-09 started from this database with the router running to its own end.

@@ -22,3 +22,4 @@ reduced-03,ce04f69,place,44.7,70.5,0.0,-0.0,0,n/a,8775.4,50.70,58872
 base-08,93d8bf1,global route (repair stopped; setup before repair),-123.0,n/a,-14978.3,n/a,0,n/a,n/a,n/a,n/a
 base-09,ce04f69,place,57.3,84.4,0.0,-0.0,0,n/a,8769.7,45.25,58903
 base-09,ce04f69,clock tree,+0.7,n/a,0.0,0.0,n/a,n/a,n/a,n/a,n/a
+base-09,ce04f69,global route,+5.2,n/a,0.0,-9.7,0,n/a,n/a,n/a,n/a
