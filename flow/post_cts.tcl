@@ -7,6 +7,7 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 source $::env(FLOW_DIR)/macro_clock_taps.tcl
 source $::env(FLOW_DIR)/clock_leaf_split.tcl
+source $::env(FLOW_DIR)/clock_gate_balance.tcl
 
 # REPAIR
 repair_clock_nets
