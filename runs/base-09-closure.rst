@@ -53,3 +53,18 @@ The repair on global-route parasitics took setup from -91.6 ps to +15.1 ps, its 
    tns max 0.0
 
 The stage took 48 minutes (base-07: 63). Detailed routing of base-09 started from this database with the router running to its own end.
+
+Detailed routing
+----------------
+
+The router's first pass took 39 minutes on eight threads (25 GB at its peak) and left 24,230 markers, against 32,833 in base-07's first pass (48 minutes)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    227      0    295      0    113      0     31      0
+   EOL                  0   1426      0    131      0    130      0     11      0      7      0      2
+   Metal Spacing       18    430      0    984      0    421      0    108      0     67      0      9
+   Recheck             15   2956      0   2198      0   1220      0    538      0    168      0     45
+   Short                0   1493     37    250     10    274     26    283     19    284      5      5
+   eolKeepOut           0   8898      0    482      0    491      0     87      0     30      0      6
+
+M2 end-of-line keep-outs fell from 11,694 to 8,898 and M2 shorts from 3,155 to 1,493, while more wire went up: 145 mm on M5, 137 mm on M6 and 40 mm on M7 of 807 mm in all. At 30 to 90% of the pass the count ran 29 to 35% below base-07's. Where the markers lie is not read yet: the router writes its marker report only every fifth pass.
