@@ -68,3 +68,8 @@ The router's first pass took 39 minutes on eight threads (25 GB at its peak) and
    eolKeepOut           0   8898      0    482      0    491      0     87      0     30      0      6
 
 M2 end-of-line keep-outs fell from 11,694 to 8,898 and M2 shorts from 3,155 to 1,493, while more wire went up: 145 mm on M5, 137 mm on M6 and 40 mm on M7 of 807 mm in all. At 30 to 90% of the pass the count ran 29 to 35% below base-07's. Where the markers lie is not read yet: the router writes its marker report only every fifth pass.
+
+Clock-gate clones for the port-fed enables, not adopted
+-------------------------------------------------------
+
+To give the enables from the west ports more of the cycle, the 20 core_clk gates whose enable has a path from a west port (found by ``get_fanin -startpoints_only`` from each ENA pin: the front ends' bundle and skid gates, the twelve header gates, the packet and search gates) were replaced on base-09's tree by 106 clones of at most 16 registers each, driven directly and tapped from the tree through BUFx4 buffers. Each gate's clock pin then came at most 48.9 ps before its registers, against 91 to 133 ps. But each enable net now reached 5 to 7 clones spread over their registers (28 to 33 fF), so before repair the worst setup fell from -48.5 to -147.2 ps and 11 of the 20 enable slacks got worse, and the clones that could not be sized to a compact cluster raised the worst clock-pin slew from 39.9 to 88.2 ps. A trial that also capped each cluster at 30 um met the slew but its taps did not settle. The step is kept out of the flow; the enables are closed by the repair on global-route parasitics (+5.2 ps above).
