@@ -78,7 +78,7 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 
 - the whole sign-off of the reworked base revision: run base-09 has reached global routing; its detailed routing, and then one `make signoff` from a clean checkout, are next. Until then the sign-off figures above are base-07's, and signoff/pending lists them;
 - setup on the clock-gate enables that come from the west ports: the gates' clock pins arrive up to about 170 ps before the mean register arrival, which the port budget counts from, so `seqN_clause_data` to the header and skid gates' enables read -91.6 ps at global route in base-09 before repair; the repair there reached +15.1 ps (its margin), and the stage ends at +5.2 ps setup and -9.7 ps hold after legalization (runs/base-09-closure.rst), so these paths are closed by sizing, not by structure;
-- the clock-tree window: base-09 after the tree reads -41.6/+53.1 ps at SS against the specification's 40 ps (port registers within 45.3 ps of the mean, inside sign-off's 50 ps); `make check-clocks` fails until the late lock-table tag gates and one read-port group are pulled in;
-- the crowd above the macros: a taller band (13 steps) did not spread the read-port registers, multiplexers and crossbar, which the placer keeps within about 17 um of the row (runs/base-08-band.rst); detailed routing of base-09 decides whether padding and the global-route capacities are enough;
+- the clock-tree window: base-09 after the tree reads -41.6/+53.1 ps at SS against the specification's 40 ps (port registers within 45.3 ps of the mean, inside sign-off's 50 ps), so `make check-clocks` fails on it; the clock-gate balance step added since (commit d2245bd) takes base-09's tree to -32.8/+24.1 ps, tried on the tree stage only;
+- the crowd above the macros: a taller band (13 steps) did not spread the read-port registers, multiplexers and crossbar, which the placer keeps within about 17 um of the row (runs/base-08-band.rst); with padding and the global-route capacities the router's first pass in base-09 left 24,230 markers against base-07's 32,833, and its later passes are running;
 - the reduced revision beyond placement, its equivalence to the base and its sign-off; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
