@@ -213,6 +213,8 @@ Mutants
 
 ``make function`` on commit 741af5c judged the draw on the whole run list. On commit ee47b68 (RTL of 9ac6792) the draw was judged again with ``signoff run signoff/lompoc_kc.toml --only mutants,coverage -j 4``.
 
+After the RTL change at ce04f69 (window sizes no longer loaded on a header's arrival), ``make function`` was run on that commit: bench 15 of 15 items with 8 reads per clock and 6 cycles of latency, coverage 3 of 3 items, mutants 2 of 2 items with the same three survivors (11, 90 and 96).
+
 .. list-table::
    :header-rows: 1
 
