@@ -73,3 +73,15 @@ Clock-gate clones for the port-fed enables, not adopted
 -------------------------------------------------------
 
 To give the enables from the west ports more of the cycle, the 20 core_clk gates whose enable has a path from a west port (found by ``get_fanin -startpoints_only`` from each ENA pin: the front ends' bundle and skid gates, the twelve header gates, the packet and search gates) were replaced on base-09's tree by 106 clones of at most 16 registers each, driven directly and tapped from the tree through BUFx4 buffers. Each gate's clock pin then came at most 48.9 ps before its registers, against 91 to 133 ps. But each enable net now reached 5 to 7 clones spread over their registers (28 to 33 fF), so before repair the worst setup fell from -48.5 to -147.2 ps and 11 of the 20 enable slacks got worse, and the clones that could not be sized to a compact cluster raised the worst clock-pin slew from 39.9 to 88.2 ps. A trial that also capped each cluster at 30 um met the slew but its taps did not settle. The step is kept out of the flow; the enables are closed by the repair on global-route parasitics (+5.2 ps above).
+
+The second pass took 52 minutes (28 GB at its peak) and left 3,290 markers, against 6,744 after base-07's second pass (65 minutes)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     81      0     76      0     19      0      8
+   EOL                  0    309      0     16      0     26      0      4      0      1      0
+   Metal Spacing        3     54      0    312      0     46      0     12      0      2      0
+   Recheck             10    221      0    159      0     17      0      0      0      0      0
+   Short                0    115      1     44      0     13      0      1      0      0      0
+   eolKeepOut           0   1533      0     92      0     94      0     18      0      3      0
+
+The router went on with its later passes, which were still running when this record was written; the session's end stops them, so the next session routes again from this run's global-route database or from a new ``make signoff``.

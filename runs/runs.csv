@@ -24,3 +24,4 @@ base-09,ce04f69,place,57.3,84.4,0.0,-0.0,0,n/a,8769.7,45.25,58903
 base-09,ce04f69,clock tree,+0.7,n/a,0.0,0.0,n/a,n/a,n/a,n/a,n/a
 base-09,ce04f69,global route,+5.2,n/a,0.0,-9.7,0,n/a,n/a,n/a,n/a
 base-09,ce04f69,detailed route (pass 0),n/a,n/a,n/a,n/a,n/a,24230,n/a,n/a,n/a
+base-09,ce04f69,detailed route (pass 1),n/a,n/a,n/a,n/a,n/a,3290,n/a,n/a,n/a
