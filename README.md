@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-07](runs/base-07-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The last whole sign-off ran on run base-07 (RTL 9ac6792): 23 of 30 checks pass, and setup, hold, routing, DRC, LVS, clock port skew and slew, data slew and the record stay open (signoff/pending). Since then the floorplan, the clock tree, the repair and the scan ports were reworked at their causes, and one RTL change was made after the freeze with sign-off's setup report as its reason (commit ce04f69). Run base-09 carries all of it through global routing; its detailed routing and a new `make signoff` are the next steps. The reduced revision is placed (run reduced-03) but not routed. See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** The last whole sign-off ran on run base-07 (RTL 9ac6792): 23 of 30 checks pass, and setup, hold, routing, DRC, LVS, clock port skew and slew, data slew and the record stay open (signoff/pending). Since then the floorplan, the clock tree, the repair and the scan ports were reworked at their causes, and one RTL change was made after the freeze with sign-off's setup report as its reason (commit ce04f69). Run base-09 carries all of it through global routing and two router passes (3,290 markers left, half of base-07's); routing to the end and a new `make signoff` from a clean checkout are the next steps. The reduced revision is placed (run reduced-03) but not routed. See "Closed and open" below.
 
 ## Targets and results
 
@@ -79,6 +79,6 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - the whole sign-off of the reworked base revision: run base-09 has reached global routing; its detailed routing, and then one `make signoff` from a clean checkout, are next. Until then the sign-off figures above are base-07's, and signoff/pending lists them;
 - setup on the clock-gate enables that come from the west ports: the gates' clock pins arrive up to about 170 ps before the mean register arrival, which the port budget counts from, so `seqN_clause_data` to the header and skid gates' enables read -91.6 ps at global route in base-09 before repair; the repair there reached +15.1 ps (its margin), and the stage ends at +5.2 ps setup and -9.7 ps hold after legalization (runs/base-09-closure.rst), so these paths are closed by sizing, not by structure;
 - the clock-tree window: base-09 after the tree reads -41.6/+53.1 ps at SS against the specification's 40 ps (port registers within 45.3 ps of the mean, inside sign-off's 50 ps), so `make check-clocks` fails on it; the clock-gate balance step added since (commit d2245bd) takes base-09's tree to -32.8/+24.1 ps, tried on the tree stage only;
-- the crowd above the macros: a taller band (13 steps) did not spread the read-port registers, multiplexers and crossbar, which the placer keeps within about 17 um of the row (runs/base-08-band.rst); with padding and the global-route capacities the router's first pass in base-09 left 24,230 markers against base-07's 32,833, and its later passes are running;
+- the crowd above the macros: a taller band (13 steps) did not spread the read-port registers, multiplexers and crossbar, which the placer keeps within about 17 um of the row (runs/base-08-band.rst); with padding and the global-route capacities the router left 24,230 markers after its first pass and 3,290 after its second in base-09, against base-07's 32,833 and 6,744; its later passes were stopped by the end of the session, so routing to zero markers is not shown yet;
 - the reduced revision beyond placement, its equivalence to the base and its sign-off; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
