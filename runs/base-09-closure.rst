@@ -84,4 +84,4 @@ The second pass took 52 minutes (28 GB at its peak) and left 3,290 markers, agai
    Short                0    115      1     44      0     13      0      1      0      0      0
    eolKeepOut           0   1533      0     92      0     94      0     18      0      3      0
 
-The router went on with its later passes, which were still running when this record was written; the session's end stops them, so the next session routes again from this run's global-route database or from a new ``make signoff``.
+The router went on with its later passes. Its third pass had reached 80% with 2,351 markers (``Completing 80% with 2351 violations``) when this record was written; the session's end stops them, so the next session routes again from this run's global-route database or from a new ``make signoff``.
