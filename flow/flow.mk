@@ -208,3 +208,41 @@ views: $(FLOW_VARS)
 	cp $(VIEWS_ODB) $(VIEWS_NAME).odb
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(VIEWS_NAME).synth.v
 	@for view in $(VIEWS_FILES); do test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
+
+# ECO
+# Timing and electrical repair on the routed, filled database of a variant,
+# with the changed nets routed again, in a variant of its own. ORFS's report
+# and GDS steps then write the final views there from 6_1_fill.odb. The
+# router report of the input, when named, has the wires of its nets removed
+# as well, so that they are routed again.
+ECO_VARIANT ?= eco
+ECO_INPUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_DRC_REPORT ?=
+ECO_SETUP_MARGIN_PS ?= 0
+ECO_INPUT = $(dir $(abspath $(ECO_INPUT_ODB)))
+
+.PHONY: eco eco-inputs eco-stage
+
+eco:
+	$(MAKE) -f flow/flow.mk eco-stage FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB)) \
+		ECO_DRC_REPORT=$(if $(ECO_DRC_REPORT),$(abspath $(ECO_DRC_REPORT)))
+
+# The report step reads 6_1_fill.sdc, the views read 6_final.sdc and the
+# synthesized netlist, so these come from the input's results.
+eco-inputs:
+	@test "$(FLOW_VARIANT)" != "$(notdir $(patsubst %/,%,$(ECO_INPUT)))" || \
+		{ echo "eco: the input's variant $(FLOW_VARIANT) would be overwritten"; exit 1; }
+	@for input in $(ECO_INPUT_ODB) $(ECO_INPUT)6_1_fill.sdc $(ECO_INPUT)6_final.sdc $(ECO_INPUT)1_2_yosys.v $(ECO_DRC_REPORT); do \
+		test -s $$input || { echo "eco: missing or empty input $$input"; exit 1; }; done
+
+eco-stage: eco-inputs $(FLOW_VARS)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill-failed.odb $(FLOW_RESULTS)/6_final.*
+	cp $(ECO_INPUT)6_1_fill.sdc $(ECO_INPUT)6_final.sdc $(ECO_INPUT)1_2_yosys.v $(FLOW_RESULTS)/
+	$(FLOW_ENV) CORNERS="WC BC" ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_DRC_REPORT=$(ECO_DRC_REPORT) \
+		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
+		$(OPENROAD) -log $(FLOW_LOGS)/6_eco.log flow/eco.tcl
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	TMPDIR=/tmp $(ORFS) do-6_report do-gds
+	@for view in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds 6_final.sdc; do \
+		test -s $(FLOW_RESULTS)/$$view || { echo "eco: missing or empty $$view"; exit 1; }; done
