@@ -178,7 +178,11 @@ In run base-07 the window was -68/+82 ps at the slow corner before repair. Most 
 
 Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps.
 
-Last, every register clock gate whose group lies more than 25 ps from the mean of all registers is moved: a late gate to the tree net above it whose arrival brings its group nearest the mean, an early gate behind delay buffers of about 22 ps each, for up to three rounds. The gates of the macros are left where their taps put them. On base-09's tree this moved 31 of the 162 gates, added 9 delay buffers, and took the window at the slow corner from -41.6/+53.1 ps to -32.8/+24.1 ps (port registers within 31.7 ps of the mean), at a cost of 20 ps of setup before repair. This step was tried on the tree stage only; its setup and hold repair and routing are part of the next whole run.
+Last, every register clock gate whose group lies more than 25 ps from the mean of all registers is moved: a late gate to the tree net above it whose arrival brings its group nearest the mean, an early gate behind delay buffers of about 22 ps each, for up to four rounds. The gates of the macros are left where their taps put them. The move is judged from the driver's arrival and the wire, without the load that the gate adds, which also slows every gate below the net it joins. Each round is therefore checked on the next one's arrivals: a round that leaves the worst gate later than before is undone whole, and the later rounds move at most one gate onto a net, while a single moved gate that came no nearer the mean goes back and stays. On base-09's tree this moved 31 of the 162 gates, added 9 delay buffers, and took the window at the slow corner from -41.6/+53.1 ps to -32.8/+24.1 ps (port registers within 31.7 ps of the mean), at a cost of 20 ps of setup before repair. In the reduced revision (run reduced-04) a round that piled thirteen gates onto one delay net was undone, and the window at the slow corner is still -28.3/+52.6 ps on the placement estimate.
+
+Before the rounds, a register that the tree builder hung on a branch net beside that branch's leaf buffers is moved to the nearest of those leaf buffers, which puts it at the depth of its siblings. In base-09's tree this was one response FIFO register of ``fabric_clk``, 40.3 ps before the mean, and the fabric window went from -40.3/+11.8 ps to -10.1/+11.1 ps at the slow corner.
+
+The register that the port budgets count from is chosen when the SDC is read after the tree is built, as the one nearest the mean arrival. The balance step changes the tree after that, so the reference can sit under a net that it loaded. In run reduced-04 the reference register's clock read 105 ps later on global-route parasitics than on the placement estimate, and every west input budget moved with it. Reading the SDC again after the balance step and on global-route parasitics was tried (run base-10b) and made the global-route repair of the base start further from closure, so it is not part of the flow.
 
 The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typical view). Rather than buffer 1,280 macro inputs, the macro clock pins are taken from the register tree early:
 

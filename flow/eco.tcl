@@ -58,6 +58,26 @@ set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# NAMES
+# A net named like an instance makes the Verilog netlist illegal, and its
+# SPEF nodes are read as that instance's pins (STA-1652). Databases built
+# before the clock steps named their nets apart (run base-10) carry such
+# nets, so they are renamed here. Their wires stay as they are.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set new_name "${name}_clk"
+    while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _net
+    }
+    $net rename $new_name
+    incr renamed
+}
+utl::info FLW 957 "eco: $renamed nets renamed apart from instances of the same name"
+
 # PARASITICS
 # Each corner takes the one extraction, as in the hand-off views. The
 # extracted network is dropped from the database once the timer has it, so

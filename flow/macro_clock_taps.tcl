@@ -94,7 +94,10 @@ set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach gate_name [dict keys $gates] {
     set gate [$block findInst $gate_name]
     set tap_buffer [odb::dbInst_create $block $tap_master ${gate_name}_tap]
-    set tap_net [odb::dbNet_create $block ${gate_name}_tap]
+    # The net takes another name than its buffer, because a SPEF node of a
+    # net named like an instance is read as that instance's pin (STA-1652),
+    # and the net's parasitics are lost.
+    set tap_net [odb::dbNet_create $block ${gate_name}_tap_clk]
     $tap_net setSigType CLOCK
     [$tap_buffer findITerm Y] connect $tap_net
     [$gate findITerm CLK] connect $tap_net
