@@ -185,11 +185,17 @@ set_false_path -hold -from $core_store -to [get_clocks fabric_clk]
 if {$mode ne "shift"} {
     # The core reset pin is asynchronous and reaches only its synchronizer.
     set_max_delay -ignore_clock_latency $core_period -from $core_resets -to $core_meta
-    # The synchronizer's first stage takes the pin at any time, so it has no hold check.
-    set_false_path -hold -from $core_resets -to $core_meta
     # The fabric reset pin is asynchronous and reaches only its synchronizer.
     set_max_delay -ignore_clock_latency $fabric_period -from $fabric_resets -to $fabric_meta
-    # The synchronizer's first stage takes the pin at any time, so it has no hold check.
+}
+# The synchronizer's first stage takes the pin at any time, so it has no hold
+# check in the functional mode. The flow keeps the check, because in shift
+# mode the same path is a clocked input whose hold sign-off times (run
+# base-10: -36.5 ps at SS from core_rst_n).
+if {$mode eq "func"} {
+    # First stage of the core reset synchronizer, no hold check
+    set_false_path -hold -from $core_resets -to $core_meta
+    # First stage of the fabric reset synchronizer, no hold check
     set_false_path -hold -from $fabric_resets -to $fabric_meta
 }
 

@@ -118,6 +118,14 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 report_figures before
 
+# With ECO_REPAIR at 0 the stage only renames, and the routed database is
+# written back unchanged otherwise.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    utl::info FLW 958 "eco: no repair, $renamed nets renamed"
+    exit
+}
+
 # REPAIR
 remove_fillers
 

@@ -219,6 +219,7 @@ ECO_VARIANT ?= eco
 ECO_INPUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_DRC_REPORT ?=
 ECO_SETUP_MARGIN_PS ?= 0
+ECO_REPAIR ?= 1
 ECO_INPUT = $(dir $(abspath $(ECO_INPUT_ODB)))
 
 .PHONY: eco eco-inputs eco-stage
@@ -240,7 +241,7 @@ eco-stage: eco-inputs $(FLOW_VARS)
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill-failed.odb $(FLOW_RESULTS)/6_final.*
 	cp $(ECO_INPUT)6_1_fill.sdc $(ECO_INPUT)6_final.sdc $(ECO_INPUT)1_2_yosys.v $(FLOW_RESULTS)/
 	$(FLOW_ENV) CORNERS="WC BC" ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_DRC_REPORT=$(ECO_DRC_REPORT) \
-		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
+		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_REPAIR=$(ECO_REPAIR) PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
 		$(OPENROAD) -log $(FLOW_LOGS)/6_eco.log flow/eco.tcl
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	TMPDIR=/tmp $(ORFS) do-6_report do-gds
