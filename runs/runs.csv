@@ -25,3 +25,13 @@ base-09,ce04f69,clock tree,+0.7,n/a,0.0,0.0,n/a,n/a,n/a,n/a,n/a
 base-09,ce04f69,global route,+5.2,n/a,0.0,-9.7,0,n/a,n/a,n/a,n/a
 base-09,ce04f69,detailed route (pass 0),n/a,n/a,n/a,n/a,n/a,24230,n/a,n/a,n/a
 base-09,ce04f69,detailed route (pass 1),n/a,n/a,n/a,n/a,n/a,3290,n/a,n/a,n/a
+reduced-04,83e08f0,clock tree,+0.7,n/a,0.0,-0.2,n/a,n/a,n/a,n/a,n/a
+reduced-04,83e08f0,global route (stopped in repair),-193.5,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
+base-10,83e08f0,clock tree,+0.7,n/a,0.0,-0.0,n/a,n/a,n/a,43.23,n/a
+base-10,83e08f0,global route,-6.0,n/a,-11.5,-3.0,0,n/a,n/a,43.23,n/a
+base-10,83e08f0,detailed route,n/a,n/a,n/a,n/a,0,0,n/a,43.23,n/a
+base-10,83e08f0,sign-off,-11.7,n/a,-16.9,-36.5,0,0,9576.4,43.23,65863
+reduced-05,uncommitted,clock tree,+0.6,n/a,0.0,-0.2,n/a,n/a,n/a,n/a,n/a
+reduced-05,uncommitted,global route,n/a,n/a,n/a,n/a,29,n/a,n/a,n/a,n/a
+base-10b,uncommitted,clock tree,+1.0,n/a,0.0,-0.0,n/a,n/a,n/a,n/a,n/a
+base-10b,uncommitted,global route (stopped in repair),-25.2,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
