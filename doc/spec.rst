@@ -256,7 +256,7 @@ We measured run base-07, whose band was 10 steps (21.6 um), on its placed databa
 
 Cell density in the band was only a little above the core's (9,653 um2 of placed cells over the 24,821 um2 that the macros leave, 39%), but the markers followed the wiring. They stayed near the south's level where the routed wires filled up to about 40% of the M4 tracks and climbed steeply above that, at the mouths of the pair channels as well as in the band. The band's east-west demand was 10 steps at 50.7%, so holding it to 40% on average takes 10 x 50.7 / 40 = 12.7 steps, and holding its busiest row (57%) to 40% would take 14.3 steps. We use 13 steps (28.08 um) and check the busiest rows at global route, because every step added to the band comes out of the reduced revision's south part. At this height the band's cells fill 33% of it, which leaves room for the bank-to-port multiplexers beside the read-port registers. These multiplexers gather each port's 128 bits from four pairs spread over the half, so they belong above the row, where the four channels' read data meet, rather than in any one pair channel. The pair channels keep only the first buffers on the read data and hold buffers.
 
-Placed and globally routed at 13 steps (runs base-08a to base-08d), the busiest rows above the row were as crowded as at 10 steps: the placer keeps the read-port registers, the multiplexers and the crossbar within about 17 um of the macro tops, where their wiring is shortest, and the extra steps went to the slot and operand registers above them. The band's height alone therefore does not lower the busiest rows' share; the padding and the global-route capacities below did (the router's first pass in run base-09 left 26% fewer markers than base-07's), and a lower local density in those rows is the remaining lever.
+Placed and globally routed at 13 steps (runs base-08a to base-08d), the busiest rows above the row were as crowded as at 10 steps: the placer keeps the read-port registers, the multiplexers and the crossbar within about 17 um of the macro tops, where their wiring is shortest, and the extra steps went to the slot and operand registers above them. The band's height alone therefore does not lower the busiest rows' share; the padding and the global-route capacities below did. The router's first pass in run base-09 left 26% fewer markers than base-07's, and in run base-10 the router, running to its own end, reached no marker after seven passes (25,023, 3,352, 2,228, 45, 4, 4, 0) in 2 h 12 min on eight threads. A lower local density in those rows stays the lever if a later change makes the band harder to route.
 
 The macro row moves 3 steps south, so the part south of the row (below its halo) shrinks from 64.7 um to 58.2 um in the base revision and to 45.2 um in the reduced one. Its 5,700 um2 of logic then fills 40% of it in the base revision and 52% in the reduced one, which is the densest part of that revision and is what its placement density is set for. The west pins move south with the row and still end 6.9 um above the strip. Both revisions keep the row 13 steps below the north edge, so every north and west pin and every macro keeps its place counted from the north-west corner.
 
