@@ -113,18 +113,21 @@ proc report_figures {stage} {
 
 # The port budgets count from the mean register arrival, so the SDC is read
 # with the extracted clock tree in place.
-read_extraction $::env(RESULTS_DIR)/6_eco_before.spef
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-report_figures before
-
-# With ECO_REPAIR at 0 the stage only renames, and the routed database is
-# written back unchanged otherwise.
+# With ECO_REPAIR at 0 the stage only renames, and the database is written
+# before extraction. Extraction rewrites the wires of the database it runs
+# on: written after it, base-10's database kept a twentieth of its M2 path
+# segments in DEF and failed sign-off's routing check with thousands of
+# spacing markers.
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     utl::info FLW 958 "eco: no repair, $renamed nets renamed"
     exit
 }
+
+read_extraction $::env(RESULTS_DIR)/6_eco_before.spef
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+report_figures before
 
 # REPAIR
 remove_fillers
