@@ -96,4 +96,24 @@ The ECO stage (``make eco``) was run on the final database. On OpenROAD's extrac
 
 Its repair added 65 slew buffers and 319 hold buffers (hold -7.1 to 0.0 ps on its own parasitics) and placed 387 cells. Its detailed route then assigned tracks for every net of the design, not only the 394 whose wires it had removed, and reported 1,292,835 markers at 30% of its first pass, so it was stopped. The stage's incremental routing does not work on this database as written. The stage was then run with ``ECO_REPAIR=0``, which only renames the 41 nets and keeps the routing, so that sign-off can read a legal netlist of the same layout.
 
+Sign-off on the renamed netlist
+-------------------------------
+
+The views were written again from the rename-only result (``make views FLOW_VARIANT=eco``), and the project's checks and ``signoff run`` were run on it. Every check that reads the netlist now runs and passes::
+
+   PASS scan_shift: 16 chains, core_clk 12 (lengths 679 x4, 680 x8), fabric_clk 4 (lengths 543, 544 x3), 780 shift cycles
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+
+With the 41 nets' parasitics read, setup at SS is -10.2 ps (2 endpoints) and hold in func -4.1 ps at SS, -4.6 ps at TT and -7.0 ps at FF (347 endpoints). Data slew is unchanged (113 pins at SS).
+
+Routing, DRC and LVS failed on this database, where they had passed on base-10's own: thousands of corner-spacing markers on M2 to M5, and 11 M2 shapes of the database missing from the GDS. The ECO stage had written its database after running extraction on it, and extraction rewrites the wires of the database it runs on. Its DEF kept 42,313 of the 733,214 M2 path segments of base-10's. Written before extraction, the rename-only result keeps all 733,214. This is also the likely cause of the 1,292,835 markers in the ECO stage's own routing, whose repair runs after extraction in the same session. The rename-only path now writes first (commit 0230ded). Its layout checks on base-10 are recorded below if they ran before the end of the session.
+
 Not done in this run: the record (``--record``), which waits for a passing run; the reduced revision, which this run's netlist feeds.

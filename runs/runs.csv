@@ -35,3 +35,4 @@ reduced-05,uncommitted,clock tree,+0.6,n/a,0.0,-0.2,n/a,n/a,n/a,n/a,n/a
 reduced-05,uncommitted,global route,n/a,n/a,n/a,n/a,29,n/a,n/a,n/a,n/a
 base-10b,uncommitted,clock tree,+1.0,n/a,0.0,-0.0,n/a,n/a,n/a,n/a,n/a
 base-10b,uncommitted,global route (stopped in repair),-25.2,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
+base-10,83e08f0,sign-off (renamed netlist),-10.2,n/a,-13.8,-34.8,0,n/a,9576.4,43.23,65863

@@ -4,20 +4,20 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-10](runs/base-10-routed.png)
 
-**Status: not signed off; release 1.0 not made.** Run base-10, one `make signoff` from a clean clone of commit 83e08f0 (RTL ce04f69), routed with no router marker, and sign-off passes routing, DRC and LVS on it. Setup and hold still miss by up to 11.7 ps in func, the reset pins' hold in shift mode by 36.5 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window; the netlist checks did not run on base-10, because 41 nets shared their buffers' names (runs/base-10-signoff.rst). The fixes since (commits e63ad9d and 0d47d00) have not been through a whole run. The reduced revision has its tree but does not yet route globally. See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** Run base-10, one `make signoff` from a clean clone of commit 83e08f0 (RTL ce04f69), routed with no router marker, and sign-off passes routing, DRC and LVS on it. With 41 clashing net names renamed on its database, sign-off also passes equivalence, gate-level simulation, structure, crossings, power, IR drop and parasitics on it, 22 checks in all. Setup and hold still miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). The fixes since (commits e63ad9d, 0d47d00 and 0230ded) have not been through a whole run. The reduced revision has its tree but does not yet route globally. See "Closed and open" below.
 
 ## Targets and results
 
-Base figures are from run base-10's sign-off (flow of commit 83e08f0, RTL of commit ce04f69) unless named otherwise.
+Base figures are from run base-10 (flow of commit 83e08f0, RTL of commit ce04f69): timing, IR drop, power, equivalence and the scan shift simulation from the sign-off run on its final database with the 41 clashing nets renamed (the ECO stage with `ECO_REPAIR=0`), routing, DRC and LVS from the sign-off run on its own final database (runs/base-10-signoff.rst).
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
-| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | -11.7 ps at SS (2 endpoints), +132.4 ps at TT, +208.3 ps at FF | not routed |
-| hold, func | met at SS, TT, FF | -5.1 ps at SS, -4.6 ps at TT, -7.0 ps at FF (344 endpoints) | not routed |
-| scan shift (100 MHz) | met | setup +1524.1 ps at SS; hold -36.5 ps at SS, -22.7 ps at TT, -16.3 ps at FF, all from the reset pins into their synchronizers | not routed |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | -10.2 ps at SS (2 endpoints), +132.2 ps at TT, +208.3 ps at FF | not routed |
+| hold, func | met at SS, TT, FF | -4.1 ps at SS, -4.6 ps at TT, -7.0 ps at FF (347 endpoints) | not routed |
+| scan shift (100 MHz) | met | setup +1524.1 ps at SS; hold -34.8 ps at SS, -22.8 ps at TT, -16.3 ps at FF, all from the reset pins into their synchronizers; the scan shift simulation passes through all 16 chains | not routed |
 | starting utilization | 43% base, 48% reduced | 43.23% in the fixed outline | 48.42% (reduced-03) |
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
-| static IR drop | at most 3% per rail | not judged on base-10 (its netlist could not be read); 1.63% VDD, 1.79% VSS on base-07 | not routed |
+| static IR drop | at most 3% per rail | 1.98% VDD, 2.27% VSS at 69.8 mW (workload activity at TT, renamed netlist) | not routed |
 | SLVT share | at most 28% of cells | 12.04% of 65,863 cells | not routed |
 | signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | not routed |
 | cells | about 50,000 | 57,379 synthesized, 65,863 placed and routed | same netlist |
@@ -26,9 +26,9 @@ Base figures are from run base-10's sign-off (flow of commit 83e08f0, RTL of com
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
 | clock port skew, clock-pin slew | sign-off's limits | port skew within 38.8 ps (limit 50 and 62.5 ps); clock-pin slew 66.6 ps at TT on 7 pins (limit 60) | not routed |
 | pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the placed layouts (reduced-03 against base-09) |
-| equivalence | RTL to netlist; reduced to base | not judged on base-10; pass on base-07 | not run |
-| DRC | no class beyond a stock block's | pass (32,875 markers in rules that stock blocks break too) | not run |
-| LVS | clean | pass | not run |
+| equivalence | RTL to netlist; reduced to base | pass (renamed netlist) | not run |
+| DRC | no class beyond a stock block's | pass on base-10's own database (32,875 markers in rules that stock blocks break too) | not run |
+| LVS | clean | pass on base-10's own database | not run |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
 
@@ -73,14 +73,15 @@ Closed:
 - constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained and sdc checks pass on base-10;
 - every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
 - the clock tree's macro taps behind buffers, leaf nets split to 40 ps on the placement estimate, and the clock-gate balance step, which now undoes a round that made the worst gate later and moves a register hung above its branch's leaves down to them (base-09's tree: core_clk -32.8/+24.1 ps, fabric_clk -10.1/+11.1 ps, tree stage only);
-- the four-state check; start utilization, SLVT share and the floorplan check on base-10's final layout;
+- the four-state check, the scan shift simulation through all 16 chains; start utilization, SLVT share and the floorplan check on base-10's final layout;
+- equivalence, gate-level simulation, structure, crossings, power and IR drop (1.98% VDD, 2.27% VSS) on base-10's renamed netlist;
 - the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`);
 - hand-off views at SS, TT and FF with per-mode SDC and pin table, and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- the netlist checks on base-10 (equivalence, gate-level simulation, RTL, structure, crossings, power, IR drop, parasitics) and the scan shift simulation: the final netlist had 41 nets named like their buffers, which no reader accepts. The flow names them apart since commit e63ad9d, and the ECO stage renames them on base-10's database (`make eco ECO_REPAIR=0`), on which sign-off is being run again;
-- setup -11.7 ps at SS on two clock-gate enables fed from the west ports, and hold up to -7.0 ps at FF in func: the repair at global route reached its margin, and legalization and extraction took it back. A timing ECO on the routed database is the planned fix, but the ECO stage's incremental routing reported 1,292,835 markers at 30% of its first pass on base-10 and was stopped, so it does not work yet;
+- one database that passes everything together: base-10's own final database passes routing, DRC and LVS but its netlist could not be read (41 nets named like their buffers, named apart in the flow since commit e63ad9d); the rename-only ECO result passes every netlist check but was written after extraction, which rewrote its wires, so it failed routing, DRC and LVS (fixed in commit 0230ded);
+- setup -10.2 ps at SS on two clock-gate enables fed from the west ports, and hold up to -7.0 ps at FF in func: the repair at global route reached its margin, and legalization and extraction took it back. A timing ECO on the routed database is the planned fix, but the ECO stage's incremental routing reported 1,292,835 markers at 30% of its first pass on base-10, most likely because its repair runs on a database that extraction has rewritten, so it does not work yet;
 - hold of the reset pins into their synchronizers in shift mode (-36.5 ps at SS): the flow's SDC dropped that check outside shift mode, so it was never repaired; since commit 0d47d00 the flow keeps it;
 - data slew on 113 pins at SS (388 ps, limit 320), and clock-pin slew on 7 pins at TT (66.6 ps, limit 60) under one read-port gate whose leaf routing made slower than its placement estimate; the project's clock window on the final layout (core_clk -38.4/+77.9 ps at SS);
 - the reduced revision: its tree is built (run reduced-04), its window is -28.3/+52.6 ps at SS, and its global routing overflowed in one trial (run reduced-05), so it is not routed; its equivalence to the base and its sign-off; release 1.0;
