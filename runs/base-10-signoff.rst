@@ -114,6 +114,15 @@ The views were written again from the rename-only result (``make views FLOW_VARI
 
 With the 41 nets' parasitics read, setup at SS is -10.2 ps (2 endpoints) and hold in func -4.1 ps at SS, -4.6 ps at TT and -7.0 ps at FF (347 endpoints). Data slew is unchanged (113 pins at SS).
 
-Routing, DRC and LVS failed on this database, where they had passed on base-10's own: thousands of corner-spacing markers on M2 to M5, and 11 M2 shapes of the database missing from the GDS. The ECO stage had written its database after running extraction on it, and extraction rewrites the wires of the database it runs on. Its DEF kept 42,313 of the 733,214 M2 path segments of base-10's. Written before extraction, the rename-only result keeps all 733,214. This is also the likely cause of the 1,292,835 markers in the ECO stage's own routing, whose repair runs after extraction in the same session. The rename-only path now writes first (commit 0230ded). Its layout checks on base-10 are recorded below if they ran before the end of the session.
+Routing, DRC and LVS failed on this database, where they had passed on base-10's own: thousands of corner-spacing markers on M2 to M5, and 11 M2 shapes of the database missing from the GDS. The ECO stage had written its database after running extraction on it, and extraction rewrites the wires of the database it runs on. Its DEF kept 42,313 of the 733,214 M2 path segments of base-10's. Written before extraction, the rename-only result keeps all 733,214. This is also the likely cause of the 1,292,835 markers in the ECO stage's own routing, whose repair runs after extraction in the same session. The rename-only path now writes first (commit 0230ded). Run again on base-10 and followed by ``make views FLOW_VARIANT=eco``, its result passes sign-off's layout checks (``signoff run --only routing,lvs,drc``), where only the pending rows of the copy before failed::
+
+   FAIL  lvs          7 of 8 items passed, 191 s
+           fail pending/*: nothing fails under the pending row lompoc_kc:lvs: remove the row
+   FAIL  routing      5 of 6 items passed, 741 s
+           fail pending/*: nothing fails under the pending row lompoc_kc:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 1311 s
+           fail pending/*: nothing fails under the pending row lompoc_kc:drc: remove the row
+
+The timing, power and IR figures above were read on the first renamed copy, whose wires extraction had rewritten; a whole sign-off run on the corrected copy was not made.
 
 Not done in this run: the record (``--record``), which waits for a passing run; the reduced revision, which this run's netlist feeds.
