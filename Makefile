@@ -32,16 +32,20 @@ four-state:
 ci: lint four-state function ci-flow ci-reduced
 
 # SIGN-OFF
-# The whole flow from the checkout to GDS and the hand-off views, then
-# sign-off and the project's own checks on the final layout. Every check
-# runs, and any failure fails the target.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The whole flow from the checkout to GDS, the ECO stage on the routed
+# database and the hand-off views of its result, then sign-off and the
+# project's own checks on that final layout. Every check runs, and any
+# failure fails the target.
+FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(ECO_VARIANT)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = four-state scan-shift check-start check-slvt check-floorplan check-clocks signoff-run \
 	$(if $(filter reduced,$(REVISION)),pin-check)
 
 signoff:
 	$(MAKE) place
-	$(MAKE) finish scan-netlist views
+	$(MAKE) finish scan-netlist
+	$(MAKE) eco
+	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_BUILD)/out/$(FLOW_NICKNAME).spef
 
 signoff-run:

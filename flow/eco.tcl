@@ -1,4 +1,4 @@
-foreach name {ECO_INPUT_ODB PROJECT_SDC CORNERS RCX_RULES FILL_CELLS DONT_USE_CELLS RESULTS_DIR REPORTS_DIR
+foreach name {ECO_INPUT_ODB PROJECT_SDC CORNERS FILL_CELLS DONT_USE_CELLS RESULTS_DIR REPORTS_DIR
               CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
               DETAILED_ROUTE_END_ITERATION} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,38 +15,9 @@ set setup_margin 0
 if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
     set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 }
-
-# ROUTER REPORT
-# A report of the router names the nets of every marker that it left, in
-# lines "violation type: ...", "srcs: net:... inst:..." and "bbox = ... on
-# Layer ...". It is read first, so that a bad report fails before the run.
-set marked_nets {}
-if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
-    set report [open $::env(ECO_DRC_REPORT)]
-    set markers 0
-    set marked [dict create]
-    set number 0
-    while {[gets $report line] >= 0} {
-        incr number
-        if {[regexp {^violation type:} $line]} {
-            incr markers
-        } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
-            foreach source [regexp -all -inline {\S+} $sources] {
-                if {[string match net:* $source]} {
-                    dict set marked [string range $source 4 end] 1
-                }
-            }
-        } elseif {![regexp {^\s+(bbox|comment)\s*[=:]} $line] && [string trim $line] ne ""} {
-            close $report
-            error "eco: $::env(ECO_DRC_REPORT) line $number not understood: $line"
-        }
-    }
-    close $report
-    if {!$markers} {
-        error "eco: $::env(ECO_DRC_REPORT) holds no markers"
-    }
-    set marked_nets [dict keys $marked]
-    utl::info FLW 956 "eco: $markers markers in [file tail $::env(ECO_DRC_REPORT)] name [llength $marked_nets] nets"
+set hold_margin 0
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} {
+    set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 }
 
 # DESIGN
@@ -78,22 +49,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 957 "eco: $renamed nets renamed apart from instances of the same name"
 
-# PARASITICS
-# Each corner takes the one extraction, as in the hand-off views. The
-# extracted network is dropped from the database once the timer has it, so
-# that the written database carries none.
-define_process_corner -ext_model_index 0 X
-
-proc read_extraction {spef} {
-    set block [ord::get_db_block]
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    $block destroyParasitics [$block getNets]
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
 proc report_figures {stage} {
     foreach corner $::env(CORNERS) {
         set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
@@ -111,28 +66,50 @@ proc report_figures {stage} {
                            [sta::max_fanout_violation_count]]
 }
 
-# The port budgets count from the mean register arrival, so the SDC is read
-# with the extracted clock tree in place.
-# With ECO_REPAIR at 0 the stage only renames, and the database is written
-# before extraction. Extraction rewrites the wires of the database it runs
-# on: written after it, base-10's database kept a twentieth of its M2 path
-# segments in DEF and failed sign-off's routing check with thousands of
-# spacing markers.
+# With ECO_REPAIR at 0 the stage only renames.
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     utl::info FLW 958 "eco: no repair, $renamed nets renamed"
     exit
 }
 
-read_extraction $::env(RESULTS_DIR)/6_eco_before.spef
+# PARASITICS
+# The input's own extraction is read for each corner. Extraction is never
+# run in this session, because it rewrites the wires of the database that
+# it runs on: run base-10's renamed database, written after it, kept a
+# twentieth of its M2 segments, and the router then met 1,292,835 markers.
+if {$renamed} {
+    error "eco: $renamed nets were renamed, so the input's parasitics no longer match; rename with ECO_REPAIR=0 and extract first"
+}
+if {![info exists ::env(ECO_INPUT_SPEF)] || ![file readable $::env(ECO_INPUT_SPEF)]} {
+    error "eco: no readable parasitics for the input (ECO_INPUT_SPEF)"
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+}
+
+# The port budgets count from the mean register arrival, so the SDC is read
+# with the clock tree in place.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 report_figures before
 
+# CLOCK LEAVES
+# Leaves whose register clock pins are slow on the extracted parasitics are
+# split into shorter runs below, as the tree step does on its estimate. The
+# limit is at the slow corner: on run base-10 the worst leaf read 75.9 ps
+# there and 66.6 ps at the typical corner, where sign-off allows 60 ps, so
+# 55 ps here leaves room for the new nets' routes.
+source $::env(FLOW_DIR)/clock_leaf.tcl
+set dbu [$block getDefUnits]
+set leaf_slew_limit 55.0
+set leaf_span_limit 12.0
+set slow_leaves [leaf_nets_over $leaf_slew_limit]
+
 # REPAIR
 remove_fillers
 
-# Pins and places before repair, to find the nets whose wires must go
+# Pins and places before repair, to count what the repair changed
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -167,16 +144,36 @@ if {![grt::have_routes]} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_design -verbose
+utl::info FLW 961 [format "eco: worst setup %.1f ps, hold %.1f ps once the estimate is set for changed nets" \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Leaf split, after the estimate is set so that the new nets get one
+set leaf_buffers 0
+foreach entry $slow_leaves {
+    lassign $entry net slew
+    set count [leaf_split $block $net $leaf_span_limit $dbu]
+    utl::info FLW 959 [format "eco: clock leaf %s at %.1f ps split with %d buffers" [$net getName] $slew $count]
+    incr leaf_buffers $count
+}
+utl::info FLW 960 "eco: $leaf_buffers clock leaf buffers added"
+
+# Slew is repaired again after the hold buffers, which load some of the
+# nets that the first call mended (17 pins up to 334 ps on run base-10).
+# The margin of 5% is kept for the routes of the changed nets.
+repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(FLOW_DIR)/hold_repair.tcl
+repair_design -slew_margin 5 -verbose
+source $::env(FLOW_DIR)/hold_repair.tcl
+report_figures repaired
 
 # LEGALIZATION
 # Cells that the repair neither added, resized nor moved are locked, so
-# that only the new and resized cells are placed and the rest of the
-# routing stays valid. The padding goes on the moving cells alone, because
-# an input placed without it (run base-07) fails the padding check on
-# thousands of cells that are not moved.
+# that only the new and resized cells are placed and the rest stay where
+# the extraction saw them. The padding goes on the moving cells alone,
+# because an input placed without it (run base-07) fails the padding check
+# on thousands of cells that are not moved.
 set locked {}
 set moving 0
 foreach inst [$block getInsts] {
@@ -207,38 +204,37 @@ foreach net [$block getNets] {
         continue
     }
     if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
         incr changed
     }
 }
-utl::info FLW 952 "eco: $moving cells placed, [llength $locked] kept in place, wires removed from $changed nets"
-
-if {[llength $marked_nets]} {
-    set cleared 0
-    set missing 0
-    foreach name $marked_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            incr missing
-        } elseif {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    utl::info FLW 953 "eco: wires removed from $cleared nets of the router report, $missing of its nets no longer exist"
-}
+utl::info FLW 952 "eco: $moving cells placed, [llength $locked] kept in place, $changed nets changed"
 
 # ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The router takes the kept wires as routed and, in its first three passes,
-# routes only the open nets, but each pass still visits the whole core.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 \
-    -verbose 1
-set router_markers [drt::detailed_route_num_drvs]
+# Every signal wire is removed and the router starts again from the guides,
+# which the incremental global route updates for the changed nets. Routing
+# only the changed nets took as long a pass as a whole route does, and on
+# run base-10e it stopped in its third pass, after 95 minutes, on two scan
+# pins of flops that the repair had not touched (DRT-1231, no access point).
+set router_markers 0
+if {$moving || $changed} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    utl::info FLW 953 "eco: wires removed from $removed nets"
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    set router_markers [drt::detailed_route_num_drvs]
+} else {
+    utl::info FLW 962 "eco: nothing to repair, the wires are kept"
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -252,9 +248,8 @@ if {$router_markers} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
 
-# AFTER
-read_extraction $::env(RESULTS_DIR)/6_eco_after.spef
-report_figures after
+# The routed result is extracted and timed by the report step, in a
+# session of its own.
 utl::info FLW 954 "eco after: $router_markers router markers"
 if {$router_markers} {
     utl::error FLW 955 "eco: the router left $router_markers markers, see $::env(REPORTS_DIR)/6_eco_drc.rpt"

@@ -112,9 +112,9 @@ check-floorplan: $(FLOW_SETTINGS)
 		$(OPENROAD) scripts/floorplan_check.tcl
 
 # The reduced revision's pins against the base's, on the final layouts
-# unless named.
-PIN_BASE_ODB ?= $(CURDIR)/build/base/results/asap7/lompoc_kc/base/6_final.odb
-PIN_REDUCED_ODB ?= $(CURDIR)/build/reduced/results/asap7/lompoc_kc_reduced/base/6_final.odb
+# after the ECO stage unless named.
+PIN_BASE_ODB ?= $(CURDIR)/build/base/results/asap7/lompoc_kc/$(ECO_VARIANT)/6_final.odb
+PIN_REDUCED_ODB ?= $(CURDIR)/build/reduced/results/asap7/lompoc_kc_reduced/$(ECO_VARIANT)/6_final.odb
 
 pin-check:
 	BASE_ODB=$(PIN_BASE_ODB) REDUCED_ODB=$(PIN_REDUCED_ODB) $(OPENROAD) scripts/pin_check.tcl
@@ -211,37 +211,37 @@ views: $(FLOW_VARS)
 
 # ECO
 # Timing and electrical repair on the routed, filled database of a variant,
-# with the changed nets routed again, in a variant of its own. ORFS's report
-# and GDS steps then write the final views there from 6_1_fill.odb. The
-# router report of the input, when named, has the wires of its nets removed
-# as well, so that they are routed again.
+# on the input's extracted parasitics, in a variant of its own. ORFS's report
+# and GDS steps then write the final views there from 6_1_fill.odb.
 ECO_VARIANT ?= eco
 ECO_INPUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
-ECO_DRC_REPORT ?=
-ECO_SETUP_MARGIN_PS ?= 0
+ECO_INPUT_SPEF ?= $(ECO_INPUT)6_final.spef
+# Only the nets that the repair adds or changes are timed on estimates, and
+# the rest on the input's extraction, so the margins are a few ps.
+ECO_SETUP_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 3
 ECO_REPAIR ?= 1
 ECO_INPUT = $(dir $(abspath $(ECO_INPUT_ODB)))
 
 .PHONY: eco eco-inputs eco-stage
 
 eco:
-	$(MAKE) -f flow/flow.mk eco-stage FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB)) \
-		ECO_DRC_REPORT=$(if $(ECO_DRC_REPORT),$(abspath $(ECO_DRC_REPORT)))
+	$(MAKE) -f flow/flow.mk eco-stage FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB))
 
 # The report step reads 6_1_fill.sdc, the views read 6_final.sdc and the
 # synthesized netlist, so these come from the input's results.
 eco-inputs:
 	@test "$(FLOW_VARIANT)" != "$(notdir $(patsubst %/,%,$(ECO_INPUT)))" || \
 		{ echo "eco: the input's variant $(FLOW_VARIANT) would be overwritten"; exit 1; }
-	@for input in $(ECO_INPUT_ODB) $(ECO_INPUT)6_1_fill.sdc $(ECO_INPUT)6_final.sdc $(ECO_INPUT)1_2_yosys.v $(ECO_DRC_REPORT); do \
+	@for input in $(ECO_INPUT_ODB) $(if $(filter 0,$(ECO_REPAIR)),,$(ECO_INPUT_SPEF)) $(ECO_INPUT)6_1_fill.sdc $(ECO_INPUT)6_final.sdc $(ECO_INPUT)1_2_yosys.v; do \
 		test -s $$input || { echo "eco: missing or empty input $$input"; exit 1; }; done
 
 eco-stage: eco-inputs $(FLOW_VARS)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill-failed.odb $(FLOW_RESULTS)/6_final.*
 	cp $(ECO_INPUT)6_1_fill.sdc $(ECO_INPUT)6_final.sdc $(ECO_INPUT)1_2_yosys.v $(FLOW_RESULTS)/
-	$(FLOW_ENV) CORNERS="WC BC" ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_DRC_REPORT=$(ECO_DRC_REPORT) \
-		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_REPAIR=$(ECO_REPAIR) PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
+	$(FLOW_ENV) CORNERS="WC BC" ECO_INPUT_ODB=$(ECO_INPUT_ODB) \
+		ECO_INPUT_SPEF=$(ECO_INPUT_SPEF) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_REPAIR=$(ECO_REPAIR) PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
 		$(OPENROAD) -log $(FLOW_LOGS)/6_eco.log flow/eco.tcl
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	TMPDIR=/tmp $(ORFS) do-6_report do-gds
