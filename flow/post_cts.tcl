@@ -12,6 +12,14 @@ source $::env(FLOW_DIR)/clock_gate_balance.tcl
 # REPAIR
 repair_clock_nets
 estimate_parasitics -placement
+
+# The taps, the leaf split and the balance step change the tree, and the
+# register that the first reading took as the budgets' reference can move
+# with it (reduced-04: 105 ps later on global-route parasitics). The SDC
+# is read again, so that the reference is the register nearest the mean of
+# the tree as built.
+source $::env(PROJECT_SDC)
+
 if {$::env(CTS_SETUP_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
     orfs_write_db $::env(RESULTS_DIR)/4_2_setup.odb
