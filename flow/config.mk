@@ -117,6 +117,10 @@ export CTS_SETUP_ITERATIONS = 50
 # routing, so that a database floorplanned with other settings routes with
 # these.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Capacity kept back on M5 to M7. On the reduced revision's tree, 0.25 left
+# overflow on M4 to M6 in the band above the macros (29 in run reduced-05,
+# again in reduced-06) with M7 at 16% use, and 0.15 routed with none.
+export GRT_UPPER_ADJUSTMENT = $(if $(filter reduced,$(REVISION)),0.15,0.25)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # Timing is repaired after the tree only, since repair on global-route
 # parasitics doubles the stage.
