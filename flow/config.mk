@@ -129,6 +129,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # Extraction at sign-off read base-07's worst setup path 13.5 ps worse than
 # global route; the repair on global-route parasitics keeps this margin.
 export GRT_SETUP_MARGIN_PS = 15
+# Slew and hold margins at global route and the length of the second
+# repair round; the reasons are given in the hook. A hold margin of 8 ps
+# left 6,031 endpoints to repair on base-11's tree against 1,954 at none,
+# so the margin covers the gap at SS and TT only and the ECO stage the rest.
+export GRT_SLEW_MARGIN_PCT = 15
+export GRT_HOLD_MARGIN_PS = 4
+export GRT_SECOND_ITERATIONS = 200
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -5,13 +5,34 @@
 # placement had buffered reached 511 ps once routed.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -verbose
+
+# Routed select and operand nets came out up to 21% slower than their
+# global-route estimate (base-10: 388 ps on 113 pins at sign-off, limit
+# 320 ps), so slew is repaired with a margin.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -verbose
 
 # Sign-off's extraction read the worst setup path of base-07 13.5 ps worse
 # than global route did (-20.6 against -7.1 ps), so setup is repaired to a
 # margin that covers that gap.
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 
+# Hold repaired to 0.0 ps here read -4.1 ps at SS, -4.6 ps at TT and
+# -7.0 ps at FF at sign-off (base-10, 347 endpoints), so it is repaired to
+# a margin too.
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN_PS)
+source $::env(FLOW_DIR)/hold_repair.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# SECOND ROUND
+# Legalization and the nets routed again took back about 20 ps of setup
+# (base-10: +15.5 ps after the repair, -6.0 ps at the stage end), so setup
+# and hold are repaired once more on the new global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
+    -max_iterations $::env(GRT_SECOND_ITERATIONS) -verbose
 source $::env(FLOW_DIR)/hold_repair.tcl
 detailed_placement
 check_placement -verbose
