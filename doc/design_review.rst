@@ -167,3 +167,63 @@ The floorplan change that moved the macro rows from 10 to 13 steps below the nor
      - low
      - M1 carries only the cells' own pins, so the router starts on M2 and stays within the required layers
      - floorplan check (routing layers)
+
+Findings from the first routed layout
+-------------------------------------
+
+Reading run base-07 (its records, pictures, flow settings and SDC) gave the findings L1 to L9. They are layout and constraint faults rather than faults of the plan, and each is fixed at its cause or stays open with its figure in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The band above the macros was 10 steps (21.6 um) high and held the read-port registers, both crossbars and the operand registers. The router left 50 to 177 markers per 10 um square there, against under 30 in the south, while the south-east quarter stayed empty.
+     - high
+     - the band height was derived from its wiring (13 steps) and reviewed (P1 to P9); the multiplexers stay above the row
+     - run base-10: no router marker after seven passes
+   * - L2
+     - Global routing read no overflow while the router's first pass left 32,833 markers, so overflow alone did not predict the router.
+     - high
+     - global-route capacities of M2 to M4 set from the router's measured limit, so that the congestion map shows the band; placement padding; the reduced revision keeps back less of M5 to M7
+     - runs base-09 (first pass 26% fewer markers), base-10, reduced-06 (no overflow at 0.15)
+   * - L3
+     - The router was stopped after one pass (``DETAILED_ROUTE_END_ITERATION`` = 1).
+     - high
+     - the router runs to its own end
+     - run base-10: 25,023, 3,352, 2,228, 45, 4, 4, 0 markers in 2 h 12 min
+   * - L4
+     - The tree builder balanced the 162 register clock gates at their own pins, so gated groups landed from -28 to +45 ps around the ungated mean, port registers up to 73.1 ps from the mean, and clock slew reached 110 ps against sign-off's 60 ps.
+     - high
+     - macro clock taps behind buffers, leaf split at 40 ps, the balance step with its round check, registers hung above the leaves moved down; leaves split again at 55 ps on the extracted parasitics in the ECO stage
+     - base-10 sign-off: port skew within 38.8 ps; clock-pin slew 66.6 ps at TT and the 40 ps window still open (base-10e splits the six slow leaves, not yet routed)
+   * - L5
+     - Hold at FF was exactly -50.0 ps, the macro's hold time, in both modes.
+     - high
+     - macro clock pins taken early from the register tree; hold repaired after the tree and at global route until it stops gaining
+     - base-10 sign-off: hold -7.0 ps at FF on 347 endpoints, none of them -50 ps; open
+   * - L6
+     - Setup -20.6 ps at SS from ``seq1_clause_data`` to the queue's window sizes, 74 endpoints; global route read -7.1 ps on the same path.
+     - high
+     - RTL change at ce04f69 (a header no longer loads the window sizes); a 15 ps setup margin at global route from the measured gap; the ECO stage on the extracted parasitics
+     - base-10 sign-off: -10.2 ps on 2 clock-gate enables; base-10e reached +9.2 ps on its own parasitics, not yet routed; open
+   * - L7
+     - Data slew reached 511 ps on 389 pins at SS (limit 320) on two placement buffers of the scan ports, and 15 scan ports met logic with no buffer.
+     - medium
+     - every port behind its own buffer; each chain starts and ends at its domain's flops nearest its pins; slew repaired again after hold repair in the ECO stage
+     - base-10 sign-off: port buffers pass, data slew 388 ps on 113 pins; base-10e left 8 pins; open
+   * - L8
+     - Gray pointers and flags from core_clk into fabric_clk were bounded by a fabric period (1.25 ns) while a core-side pointer can change every 1.0 ns.
+     - medium
+     - every pointer and flag crossing bounded by the shorter period in both directions
+     - base-10 sign-off: crossings, exceptions and sdc pass
+   * - L9
+     - No run had been recorded by sign-off.
+     - low
+     - ``signoff run --record`` once the layout items pass
+     - open

@@ -176,13 +176,13 @@ Every register of a clock must lie within 40 ps of that clock's mean arrival at 
 
 In run base-07 the window was -68/+82 ps at the slow corner before repair. Most of it came from the macro clock taps below, not from the tree builder: 9 of the 32 macro clock gates had been tapped from the delay chain in front of the ungated registers' tree, whose load (49 fF and 90 ps of slew) made all 1,083 ungated registers 110 ps late. Each gate now hangs on its tap through a buffer placed at the tap's driver, so a tree net carries one buffer input rather than the wire to the gate. On the placed database of run base-08a this gives -37.5/+37.6 ps at the slow corner and -21.5/+21.8 ps at the fast corner, with port registers at most 37.6 ps from the mean.
 
-Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps.
+Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps. Once routed (run base-10), 1,401 of the 1,449 leaves read within 10% of that estimate and 1,441 within 50%. The worst six, read-port leaves in the band above the macros, were routed around its congestion (one spans 29 um of registers and got 92 um of wire) and read 58 to 76 ps at SS, up to 2.7 times the estimate. The ECO stage therefore splits every leaf whose clock pins exceed 55 ps at SS on the extracted parasitics again, into runs of 12 um. At 0.88 times the SS slew, which is what the worst leaf showed at TT, 55 ps leaves about 12 ps under the 60 ps limit for the new nets' routes (run base-10e).
 
 Last, every register clock gate whose group lies more than 25 ps from the mean of all registers is moved: a late gate to the tree net above it whose arrival brings its group nearest the mean, an early gate behind delay buffers of about 22 ps each, for up to four rounds. The gates of the macros are left where their taps put them. The move is judged from the driver's arrival and the wire, without the load that the gate adds, which also slows every gate below the net it joins. Each round is therefore checked on the next one's arrivals: a round that leaves the worst gate later than before is undone whole, and the later rounds move at most one gate onto a net, while a single moved gate that came no nearer the mean goes back and stays. On base-09's tree this moved 31 of the 162 gates, added 9 delay buffers, and took the window at the slow corner from -41.6/+53.1 ps to -32.8/+24.1 ps (port registers within 31.7 ps of the mean), at a cost of 20 ps of setup before repair. In the reduced revision (run reduced-04) a round that piled thirteen gates onto one delay net was undone, and the window at the slow corner is still -28.3/+52.6 ps on the placement estimate.
 
 Before the rounds, a register that the tree builder hung on a branch net beside that branch's leaf buffers is moved to the nearest of those leaf buffers, which puts it at the depth of its siblings. In base-09's tree this was one response FIFO register of ``fabric_clk``, 40.3 ps before the mean, and the fabric window went from -40.3/+11.8 ps to -10.1/+11.1 ps at the slow corner.
 
-The register that the port budgets count from is chosen when the SDC is read after the tree is built, as the one nearest the mean arrival. The balance step changes the tree after that, so the reference can sit under a net that it loaded. In run reduced-04 the reference register's clock read 105 ps later on global-route parasitics than on the placement estimate, and every west input budget moved with it. Reading the SDC again after the balance step and on global-route parasitics was tried (run base-10b) and made the global-route repair of the base start further from closure, so it is not part of the flow.
+The register that the port budgets count from is chosen when the SDC is read after the tree is built, as the one nearest the mean arrival. The balance step changes the tree after that, so the reference can sit under a net that it loaded. In run reduced-04 the reference register's clock read 105 ps later on global-route parasitics than on the placement estimate, and every west input budget moved with it. The SDC is therefore read a second time after the balance step, before the repair. A trial that also read it a third time on global-route parasitics (run base-10b) started the base's global-route repair at -177.2 ps against base-10's -117.6 ps, but run base-11, with one reading only, started at -157.6 ps on 1,739 endpoints: the global routes of two nearly equal trees differ that much, and the reading was not the cause. In the reduced revision the repair then started at -132.0 ps on 1,639 endpoints, against -300.4 ps on 2,140 in reduced-04 (run reduced-06).
 
 The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typical view). Rather than buffer 1,280 macro inputs, the macro clock pins are taken from the register tree early:
 
@@ -260,4 +260,4 @@ Placed and globally routed at 13 steps (runs base-08a to base-08d), the busiest 
 
 The macro row moves 3 steps south, so the part south of the row (below its halo) shrinks from 64.7 um to 58.2 um in the base revision and to 45.2 um in the reduced one. Its 5,700 um2 of logic then fills 40% of it in the base revision and 52% in the reduced one, which is the densest part of that revision and is what its placement density is set for. The west pins move south with the row and still end 6.9 um above the strip. Both revisions keep the row 13 steps below the north edge, so every north and west pin and every macro keeps its place counted from the north-west corner.
 
-Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it.
+Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow.

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/clock_leaf.tcl
 # The split starts at 40 ps, well under the 60 ps sign-off limit, to keep a
 # margin for the wire that detailed placement and routing add. Nets are
 # measured again after legalization, because a run can still be too slow.
-# On run base-10 most leaves came out of routing within 6% of this
+# On run base-10 most leaves came out of routing within 10% of this
 # estimate, but six read-port leaves in the band above the macros were
 # routed around its congestion at up to 2.7 times the estimate, so the ECO
 # stage splits leaves again on the extracted parasitics.

@@ -36,3 +36,10 @@ reduced-05,uncommitted,global route,n/a,n/a,n/a,n/a,29,n/a,n/a,n/a,n/a
 base-10b,uncommitted,clock tree,+1.0,n/a,0.0,-0.0,n/a,n/a,n/a,n/a,n/a
 base-10b,uncommitted,global route (stopped in repair),-25.2,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
 base-10,83e08f0,sign-off (renamed netlist),-10.2,n/a,-13.8,-34.8,0,n/a,9576.4,43.23,65863
+base-10e,uncommitted,ECO repair (stage parasitics; routing stopped in pass 3 by DRT-1231),+9.2,n/a,0.0,+3.0,n/a,1044,n/a,43.23,n/a
+base-11,6e3d065,clock tree,+0.7,n/a,0.0,-0.0,n/a,n/a,n/a,43.23,n/a
+base-11,6e3d065,global route,-3.9,n/a,-4.9,-2.4,0,n/a,n/a,43.23,n/a
+base-11,6e3d065,detailed route (flow SDC on extraction),-1.8,n/a,-1.8,-30.1,0,0,n/a,43.23,n/a
+reduced-06,793def4,clock tree,+0.6,n/a,0.0,-0.2,n/a,n/a,n/a,n/a,n/a
+reduced-06,793def4,global route at 0.25 on M5-M7,n/a,n/a,n/a,n/a,29,n/a,n/a,n/a,n/a
+reduced-06,95e3633,global route at 0.15 (setup repair; stopped in hold repair),+12.2,n/a,0.0,n/a,0,n/a,n/a,n/a,n/a

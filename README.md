@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-10](runs/base-10-routed.png)
 
-**Status: not signed off; release 1.0 not made.** Run base-10, one `make signoff` from a clean clone of commit 83e08f0 (RTL ce04f69), routed with no router marker, and sign-off passes routing, DRC and LVS on it. With 41 clashing net names renamed on its database by the ECO stage, routing, DRC and LVS pass again, and sign-off also passes equivalence, gate-level simulation, structure, crossings, power, IR drop and parasitics on it, 22 checks in all. Setup and hold still miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). The fixes since (commits e63ad9d, 0d47d00 and 0230ded) have not been through a whole run. The reduced revision has its tree but does not yet route globally. See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** The latest sign-off is that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-11, the flow with base-10's fixes (commit 6e3d065), routed with no marker again and reads setup -1.8 ps at SS on its extraction, but hold at FF -30.1 ps on the west inputs; it was stopped before sign-off (runs/base-11-routed.rst). The ECO stage now repairs on the routed database's own extraction (base-10e: +9.2 ps setup, +3.0 ps hold on its parasitics), but its routing of the changed nets stopped with DRT-1231, and the stage now routes every net again, which has not been run (runs/base-10e-eco.rst). The reduced revision's global route now passes with its setup repaired to +12.2 ps (runs/reduced-06-global-route.rst). See "Closed and open" below.
 
 ## Targets and results
 
@@ -42,12 +42,12 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 | `make bench` | `signoff run signoff/lompoc_kc.toml --only lock,design,bench` |
 | `make model` | the two Murphi models of the lock-table protocol |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
-| `make eco` | the ECO stage on the final database into variant `eco`: repair at extracted parasitics and incremental routing (not working yet, see "Closed and open"); `ECO_REPAIR=0` only renames nets that share an instance's name |
+| `make eco` | the ECO stage on the final database into variant `eco`: clock leaves split again and slew, setup and hold repaired on the input's own extraction, then, if anything changed, every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
 | `make views` | the hand-off views from the final database: netlist, DEF, LEF, SPEF, Liberty at SS, TT and FF, an SDC per mode, GDS and the pin table |
 | `make check-clocks` | every register within 40 ps of its clock's mean arrival at both corners (the clock-tree window of the specification) |
 | `make pin-check REVISION=reduced` | the reduced revision's pins against the base's, pin by pin |
 | `make scan-shift` | the scan shift simulation through all 16 chains of the final netlist |
-| `make signoff` | the whole flow to GDS and the views, then `signoff` and the project's own checks; fails on any failure |
+| `make signoff` | the whole flow to GDS, the ECO stage and the views of its result, then `signoff` and the project's own checks; fails on any failure |
 
 The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-off's early check on its floorplanned database (`2_floorplan.odb`), made from a netlist written out of the base's CI database; that database holds everything the revision changes (outline, rows, taps and pins).
 
@@ -80,9 +80,10 @@ Closed:
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- one sign-off run on one database: base-10's netlist could only be read after the ECO stage renamed 41 nets (named apart in the flow since commit e63ad9d). Its first renamed copy, written after extraction, passed every netlist check but failed routing, DRC and LVS; the copy written before extraction (commit 0230ded) passes routing, DRC and LVS, and the whole sign-off on it was not run in this session;
-- setup -10.2 ps at SS on two clock-gate enables fed from the west ports, and hold up to -7.0 ps at FF in func: the repair at global route reached its margin, and legalization and extraction took it back. A timing ECO on the routed database is the planned fix, but the ECO stage's incremental routing reported 1,292,835 markers at 30% of its first pass on base-10, most likely because its repair runs on a database that extraction has rewritten, so it does not work yet;
-- hold of the reset pins into their synchronizers in shift mode (-36.5 ps at SS): the flow's SDC dropped that check outside shift mode, so it was never repaired; since commit 0d47d00 the flow keeps it;
-- data slew on 113 pins at SS (388 ps, limit 320), and clock-pin slew on 7 pins at TT (66.6 ps, limit 60) under one read-port gate whose leaf routing made slower than its placement estimate; the project's clock window on the final layout (core_clk -38.4/+77.9 ps at SS);
-- the reduced revision: its tree is built (run reduced-04), its window is -28.3/+52.6 ps at SS, and its global routing overflowed in one trial (run reduced-05), so it is not routed; its equivalence to the base and its sign-off; release 1.0;
+- one sign-off run on one database from `make signoff`. With the ECO stage routing the whole core again, `make signoff` takes about two and a half hours more than base-10's five, longer than a working session; the global-route stage's new slew and hold margins and second repair round (commit 673db3a, not yet run to its end) are meant to leave the ECO stage nothing to do, in which case it keeps the wires;
+- setup and hold: base-10's sign-off read setup -10.2 ps at SS and hold down to -7.0 ps at FF in func; base-11, on the flow's SDC, setup -1.8 ps and hold -30.1 ps at FF, the west clause inputs into queue headers clocked 73 ps after the register that the budgets counted from, a reference chosen before the balance step (read again after it since commit 793def4);
+- hold of the reset pins into their synchronizers in shift mode (-34.8 ps at SS in base-10's sign-off): the flow's SDC keeps that check since commit 0d47d00, and the ECO stage repaired it on base-10's database (base-10e), which was not routed;
+- data slew over 320 ps at SS (113 pins in base-10, 106 in base-11), and clock-pin slew over 60 ps at TT on read-port leaves that routing detoured around the band (up to 2.7 times their placement estimate); the ECO stage splits such leaves on the extraction, not yet routed; the project's clock window on the final layout (base-10: core_clk -38.4/+77.9 ps at SS);
+- the ECO stage's routing: on base-10e, routing only the changed nets took 45 minutes a pass and stopped in its third pass with DRT-1231 on untouched scan pins; the stage now removes every signal wire and routes from the guides, not yet run;
+- the reduced revision: its global route passes at 0.15 kept back on M5 to M7 and its setup repair reaches +12.2 ps (reduced-06), but its hold repair at global route, detailed routing, equivalence to the base and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
