@@ -1,6 +1,6 @@
 foreach name {ECO_INPUT_ODB PROJECT_SDC CORNERS FILL_CELLS DONT_USE_CELLS RESULTS_DIR REPORTS_DIR
               CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-              DETAILED_ROUTE_END_ITERATION} {
+              DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
@@ -226,11 +226,21 @@ if {$moving || $changed} {
         }
     }
     utl::info FLW 953 "eco: wires removed from $removed nets"
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -drc_report_iter_step 5 \
-        -verbose 1
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                        -output_maze $::env(RESULTS_DIR)/maze.log \
+                        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                        -drc_report_iter_step 5 \
+                        -verbose 1]
+    detailed_route {*}$route_args
+
+    # Antennas, as in the route step
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    utl::info FLW 963 "eco: $antenna_rounds antenna repair rounds"
     set router_markers [drt::detailed_route_num_drvs]
 } else {
     utl::info FLW 962 "eco: nothing to repair, the wires are kept"
