@@ -106,6 +106,26 @@ set leaf_slew_limit 55.0
 set leaf_span_limit 12.0
 set slow_leaves [leaf_nets_over $leaf_slew_limit]
 
+# An input that already meets every limit is kept as it is. The repair's
+# margins would otherwise resize cells on paths that pass, and the whole
+# core would be routed again for nothing.
+set input_clean [expr {[llength $slow_leaves] == 0
+                       && [sta::max_slew_violation_count] == 0
+                       && [sta::max_capacitance_violation_count] == 0
+                       && [sta::max_fanout_violation_count] == 0}]
+foreach corner $::env(CORNERS) {
+    foreach check {max min} {
+        if {[sta::worst_slack_scene $corner $check] < 0} {
+            set input_clean 0
+        }
+    }
+}
+if {$input_clean} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    utl::info FLW 964 "eco: the input meets every limit, so it is kept as it is"
+    exit
+}
+
 # REPAIR
 remove_fillers
 
@@ -157,6 +177,60 @@ foreach entry $slow_leaves {
 }
 utl::info FLW 960 "eco: $leaf_buffers clock leaf buffers added"
 
+# Drivers of nets that are still over the slew limit get the next stronger
+# cell of the same function. repair_design sizes and buffers on its own wire
+# estimate, which reads these routed nets as fast enough: on run base-11 it
+# left read-port register outputs at 328 ps into 38.5 fF of routed wire.
+proc upsize_slew_drivers {report} {
+    report_check_types -max_slew -violators > $report
+    set drivers [dict create]
+    set fh [open $report]
+    while {[gets $fh line] >= 0} {
+        if {![string match "*VIOLATED*" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_cells -of_objects $driver] 1
+        }
+    }
+    close $fh
+    set db [ord::get_db]
+    set count 0
+    foreach cell [dict keys $drivers] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*x)([0-9]+)(_ASAP7_.*)$} $master -> stem drive tail]} {
+            continue
+        }
+        for {set next [expr {$drive + 1}]} {$next <= 6} {incr next} {
+            set candidate "$stem$next$tail"
+            if {[$db findMaster $candidate] eq "NULL"} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $candidate]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                replace_cell $cell $candidate
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
 # Slew is repaired again after the hold buffers, which load some of the
 # nets that the first call mended (17 pins up to 334 ps on run base-10).
 # The margin of 5% is kept for the routes of the changed nets.
@@ -165,6 +239,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(FLOW_DIR)/hold_repair.tcl
 repair_design -slew_margin 5 -verbose
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set count [upsize_slew_drivers $::env(REPORTS_DIR)/6_eco_slew_round$round.rpt]
+    incr upsized $count
+    if {!$count} {
+        break
+    }
+}
+utl::info FLW 965 "eco: $upsized slew drivers upsized"
 source $::env(FLOW_DIR)/hold_repair.tcl
 report_figures repaired
 
