@@ -42,9 +42,10 @@ SIGNOFF_CHECKS = four-state scan-shift check-start check-slvt check-floorplan ch
 	$(if $(filter reduced,$(REVISION)),pin-check)
 
 signoff:
+	$(MAKE) stage-reuse
 	$(MAKE) place
 	$(MAKE) finish scan-netlist
-	$(MAKE) eco
+	$(MAKE) eco-final
 	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_BUILD)/out/$(FLOW_NICKNAME).spef
 

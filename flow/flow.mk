@@ -209,6 +209,44 @@ views: $(FLOW_VARS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(VIEWS_NAME).synth.v
 	@for view in $(VIEWS_FILES); do test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
 
+# STAGE REUSE
+# A new checkout gives every source a new date, so ORFS's rules would run
+# every stage again. Each group of stages is judged by the content of its
+# inputs instead: results of unchanged groups are kept and dated again in
+# their old order, and the first changed group and every later one are
+# removed, so that make builds them anew.
+STAGE_GROUPS = synth place cts grt route eco
+FLOW_OBJECTS = $(FLOW_BUILD)/objects/asap7/$(FLOW_NICKNAME)/$(FLOW_VARIANT)
+ECO_DIRS = $(foreach kind,results logs objects reports,$(FLOW_BUILD)/$(kind)/asap7/$(FLOW_NICKNAME)/$(ECO_VARIANT))
+
+STAGE_FILES_synth = Makefile flow/flow.mk flow/config.mk constraints/lompoc_kc.sdc $(sort $(wildcard rtl/*.sv)) \
+	flow/post_synth.tcl flow/scan_swap.tcl $(if $(filter reduced,$(REVISION)),build/base/out/lompoc_kc.scan.v)
+STAGE_FILES_place = flow/core_size.tcl flow/floorplan.tcl flow/pdn.tcl flow/post_global_place.tcl \
+	flow/scan_stitch.tcl flow/global_connect.tcl flow/parasitics.tcl
+STAGE_FILES_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock_taps.tcl flow/clock_leaf_split.tcl \
+	flow/clock_leaf.tcl flow/clock_gate_balance.tcl flow/hold_repair.tcl
+STAGE_FILES_grt = flow/fastroute.tcl flow/post_grt.tcl
+STAGE_FILES_route = flow/layer_rc.tcl
+STAGE_FILES_eco = flow/eco.tcl flow/clock_leaf.tcl flow/hold_repair.tcl flow/fastroute.tcl flow/global_connect.tcl \
+	flow/parasitics.tcl flow/layer_rc.tcl
+
+STAGE_OUTPUTS_synth = $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt $(FLOW_RESULTS)/mem.json \
+	$(FLOW_LOGS)/1_* $(FLOW_OBJECTS)
+STAGE_OUTPUTS_place = $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/scan_chains.txt \
+	$(FLOW_LOGS)/2_* $(FLOW_LOGS)/3_* $(FLOW_BUILD)/out/$(FLOW_NICKNAME).scan.v $(FLOW_BUILD)/out/$(FLOW_NICKNAME).scan_chains.txt
+STAGE_OUTPUTS_cts = $(FLOW_RESULTS)/4_* $(FLOW_LOGS)/4_*
+STAGE_OUTPUTS_grt = $(FLOW_RESULTS)/5_1_* $(FLOW_RESULTS)/route.guide $(FLOW_LOGS)/5_1_*
+STAGE_OUTPUTS_route = $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_* $(FLOW_LOGS)/6_*
+STAGE_OUTPUTS_eco = $(ECO_DIRS)
+
+.PHONY: stage-reuse
+
+stage-reuse:
+	mkdir -p $(FLOW_BUILD)
+	$(foreach group,$(STAGE_GROUPS),STAGE_FILES_$(group)="$(STAGE_FILES_$(group))" STAGE_OUTPUTS_$(group)="$(STAGE_OUTPUTS_$(group))") \
+		STAGE_GROUPS="$(STAGE_GROUPS)" flow/stage_reuse.sh $(FLOW_BUILD) $(FLOW_BUILD)/stamps \
+		"$(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(ECO_DIRS) $(FLOW_BUILD)/out"
+
 # ECO
 # Timing and electrical repair on the routed, filled database of a variant,
 # on the input's extracted parasitics, in a variant of its own. ORFS's report
@@ -223,9 +261,18 @@ ECO_HOLD_MARGIN_PS ?= 3
 ECO_REPAIR ?= 1
 ECO_INPUT = $(dir $(abspath $(ECO_INPUT_ODB)))
 
-.PHONY: eco eco-inputs eco-stage
+.PHONY: eco eco-final eco-inputs eco-stage
 
 eco:
+	$(MAKE) -f flow/flow.mk eco-stage FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB))
+
+# The same stage as a file, which make signoff builds only when it is older
+# than its input or its scripts.
+ECO_FINAL_ODB = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(ECO_VARIANT)/6_final.odb
+
+eco-final: $(ECO_FINAL_ODB)
+
+$(ECO_FINAL_ODB): $(ECO_INPUT_ODB) $(STAGE_FILES_eco) constraints/lompoc_kc.sdc
 	$(MAKE) -f flow/flow.mk eco-stage FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB))
 
 # The report step reads 6_1_fill.sdc, the views read 6_final.sdc and the
