@@ -222,7 +222,7 @@ ECO_DIRS = $(foreach kind,results logs objects reports,$(FLOW_BUILD)/$(kind)/asa
 STAGE_FILES_synth = Makefile flow/flow.mk flow/config.mk constraints/lompoc_kc.sdc $(sort $(wildcard rtl/*.sv)) \
 	flow/post_synth.tcl flow/scan_swap.tcl $(if $(filter reduced,$(REVISION)),build/base/out/lompoc_kc.scan.v)
 STAGE_FILES_place = flow/core_size.tcl flow/floorplan.tcl flow/pdn.tcl flow/post_global_place.tcl \
-	flow/scan_stitch.tcl flow/global_connect.tcl flow/parasitics.tcl
+	flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_connect.tcl flow/parasitics.tcl
 STAGE_FILES_cts = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock_taps.tcl flow/clock_leaf_split.tcl \
 	flow/clock_leaf.tcl flow/clock_gate_balance.tcl flow/hold_repair.tcl
 STAGE_FILES_grt = flow/fastroute.tcl flow/post_grt.tcl
