@@ -220,6 +220,7 @@ The core is sized from the scan-inserted netlist, with ABC's buffers removed: 8,
 - The two macros of a pair face each other across a 12.8 um channel (R180 on the left, MX on the right), so read data leaves at the top of the channel towards the crossbar and the write pins lie lower, towards the refill stage. Neighbouring pairs stand back to back, 0.872 um apart.
 - The front ends sit at the west edge next to the sequencer pins; the lock table, the refill unit and the AXI side fill the south part, and the fabric domain stays at the south centre beside the AXI pins.
 - West pins start just under the macro rows and run down to 20.9 um above the die's south edge. The strip's top lies 14.0 um above that edge (the 1.08 um core margin and 12.96 um), so the lowest west pin clears it by 6.9 um and the reduced revision keeps every north and west pin and the macro rows where they are, counted from the north-west corner. West pins lie on M4 and north and south pins on M5, whose pitches divide the 2.16 um step and the 0.432 um column, so no pin falls off its track in either revision.
+- Every signal port has a buffer of its own, placed at its pin after global placement, so the long net inside the block is driven by that buffer and not by the BUFx2 that the SDC assumes outside it. Global placement pulls these buffers towards their loads: in run base-12, 269 of the 642 cells on input port nets lay more than 20 um from their pins, and ``seq1_clause_data[0]`` reached its buffer through 57 um and 24.4 fF of wire, 68.6 ps at SS, on a path into a clock-gate enable that missed setup by 20.4 ps at global route.
 - The grid has M1/M2 rails, M5/M6 straps with two VDD and two VSS M5 straps over each macro, and M8/M9 straps that carry the supply pins. Signals route on M2 to M7. M1 carries only the cells' own pins, so the router starts on M2.
 
 Band above the macros

@@ -43,3 +43,8 @@ base-11,6e3d065,detailed route (flow SDC on extraction),-1.8,n/a,-1.8,-30.1,0,0,
 reduced-06,793def4,clock tree,+0.6,n/a,0.0,-0.2,n/a,n/a,n/a,n/a,n/a
 reduced-06,793def4,global route at 0.25 on M5-M7,n/a,n/a,n/a,n/a,29,n/a,n/a,n/a,n/a
 reduced-06,95e3633,global route at 0.15 (setup repair; stopped in hold repair),+12.2,n/a,0.0,n/a,0,n/a,n/a,n/a,n/a
+base-11e,a51558f,ECO repair on base-11's extraction,+5.1,n/a,0.0,+3.0,n/a,n/a,n/a,43.23,n/a
+base-11e,a51558f,ECO reroute (killed for memory in pass 4 at 591 markers),n/a,n/a,n/a,n/a,n/a,591,n/a,43.23,n/a
+base-12,15d09a1,clock tree,+1.0,n/a,0.0,-0.0,n/a,n/a,n/a,43.23,n/a
+base-12,15d09a1,global route,-20.4,n/a,-20.4,+4.0,0,n/a,n/a,43.23,67632
+reduced-07,4713711,global route (stopped in hold repair at -75.7),+15.0,n/a,0.0,-75.7,0,n/a,n/a,n/a,n/a
