@@ -113,6 +113,9 @@ module kc_clause_queue
   assign following_slot_busy = slot_busy_q[accept_following] && !release_decode[accept_following];
 
   // HEADERS
+  // The clause gates open on registered ready and pointers, and the handshake only selects the
+  // write at the registers' inputs. Enables taken from the clause interface missed the gates'
+  // setup, because a gate is clocked well ahead of the registers that the input budget counts from.
   logic [CLAUSE_SLOTS-1:0][HEADER_BITS-1:0] header;
 
   for (genvar s = 0; s < CLAUSE_SLOTS; s++) begin : g_header
@@ -121,13 +124,15 @@ module kc_clause_queue
 
     kc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept_decode[s]),
+      .enable      (clause_ready_q && accept_pointer_q == SLOT_BITS'(s)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      header_q <= clause_data[HEADER_WINDOW_LSB +: HEADER_BITS];
+      if (accept_decode[s]) begin
+        header_q <= clause_data[HEADER_WINDOW_LSB +: HEADER_BITS];
+      end
     end
 
     assign header[s] = header_q;
@@ -162,22 +167,21 @@ module kc_clause_queue
   assign search_next = search_queued || search_arriving;
   assign search_load = (search_next && !search_valid_q) || (search_next && done_by_hits) || (search_next && done_by_allocation && allocate);
 
-  // The gate opens whenever a header is waiting, and the late load decides between the new
-  // header and the one held. In functional mode the gate opens only while a header is waiting, so
-  // the select leaves out search_next and the clause interface reaches only the data pins.
+  // The gate opens while a header is waiting or can be taken into the slot looked up next, and
+  // the arriving header and the late load decide at the register's input.
   logic search_free;
 
   assign search_free = !search_valid_q || done_by_hits || (done_by_allocation && allocate);
 
   kc_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (search_next),
+    .enable      (search_queued || (clause_ready_q && accept_pointer_q == search_target)),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 
   always_ff @(posedge search_clk) begin
-    if (search_free) begin
+    if (search_next && search_free) begin
       if (search_queued) begin
         search_header_q <= target_header;
       end else begin
@@ -281,13 +285,15 @@ module kc_clause_queue
 
   kc_clock_gate u_packet_gate (
     .clk         (clk),
-    .enable      (packet_accept),
+    .enable      (clause_ready_q),
     .test_enable (scan_en),
     .gated_clk   (packet_clk)
   );
 
   always_ff @(posedge packet_clk) begin
-    packet_q <= clause_data[PACKET_BITS-1:0];
+    if (packet_accept) begin
+      packet_q <= clause_data[PACKET_BITS-1:0];
+    end
   end
 
   // A packet waits until every earlier header of its engine has finished locking.

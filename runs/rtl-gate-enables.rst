@@ -1,0 +1,50 @@
+RTL change after freeze: no input port on a clock-gate enable
+=============================================================
+
+Reason
+------
+
+At the end of run base-12's global-route stage one endpoint missed setup, the enable of engine 1's search-register gate, from a west input. On the stage's database with global-route parasitics, at SS::
+
+   core_clk (in) ... delaybuf_31 ... u_front0.g_map[4].map_q[0]/CLK          463.5   reference register
+   seq1_clause_data[0] (in)                    input external delay 450.0   982.1   (24.4 fF, 120 ps slew)
+   input1607/Y (BUFx12f), _51715_ OR4, _51727_ OR4, _51728_ NAND2           1236.8
+   u_lock_table.g_engine[1].u_queue.u_search_gate.u_icg/ENA                 1239.9
+   core_clk ... clkbuf_leaf_39, delaybuf_19 ... u_search_gate.u_icg/CLK     1298.7
+   clock uncertainty -30.0, library setup time -54.9                        1213.8   slack -26.1
+
+The port budget counts from the mean register arrival (463.5 ps here), but a clock gate is clocked ahead of its own registers by the gate and the buffers under it, 165 ps for this one, and its setup time is 54.9 ps. An enable that comes from a west input with 450 ps of input delay is left about 300 ps for the buffer, the wire across the block and the decode, and four repair rounds (tree, global route twice, run base-12) did not close it. The header gates of both queues were on the same paths with 11 to 20 ps left; in sign-off of run base-10 they missed by 10.2 ps, and after base-12's tree they started the setup repair at -74.6 ps together with the front end's skid gate.
+
+Change
+------
+
+Every gate behind the clause and bundle interfaces now opens on registered state, and the handshake selects the write at the registers' inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opened on
+     - written when
+   * - header slot s (``kc_clause_queue``)
+     - clause ready and accept pointer at s
+     - a header is accepted into s
+   * - search register
+     - a queued header, or clause ready with the accept pointer at the slot looked up next
+     - a header is there and the register is free
+   * - packet register
+     - clause ready
+     - a packet is accepted
+   * - bundle register (``kc_front_end``)
+     - no read left, and a skid entry or bundle ready
+     - as before
+   * - skid register
+     - bundle ready while reads are left
+     - as before
+
+A register writes in exactly the cycles it wrote before, and its gate opens in those cycles and in some more. The input ports now reach the registers' data inputs only, which are clocked with the registers and keep their setup time of about 30 ps.
+
+Checks
+------
+
+On the changed RTL lint, the four-state simulation and sign-off's lock, design and bench items passed: bench 15 of 15 items, 8 reads per clock, latency 6 cycles. Mutants and coverage run in CI. ``scripts/gate_enable_equiv.sh`` was not run on this change; equivalence to the RTL and gate-level simulation run in the next ``make signoff``.
