@@ -96,7 +96,7 @@ The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry ho
 - Packets (descriptor writes and invalidations) are granted by the same arbiter. In the cycle a packet is granted, no lookup takes effect.
 - Headers of one engine are looked up in order, one at a time. The clause at the search port holds at most four locks while it waits, and every older clause of its engine is fully locked and will run and release. The oldest clause of each engine can therefore always finish locking. The message model checks this rule; no reserve of entries is needed.
 
-The clock gates of the entry tags, the descriptors, the fill request and each engine's search and size registers open on enables taken from registered state. An entry's tag gate opens when an engine with its sizes loaded has a window left to lock and the entry is a possible victim (the lowest free entry, or with none free, any resident entry that is neither stale nor locked). A descriptor's gate opens while either engine's packet register holds a descriptor write to it, even one still waiting behind its engine's headers, and an engine's size gate opens while either engine holds a descriptor write. The search register's gate opens when a header is waiting or one can be taken into the slot that is looked up next, and the header is written when one is there and the search register is free (empty, or done with its header by hits or by the granted allocation). The exact write depends on the search result and the arbiter grant, which come too late for the gate's setup once the clock tree is built, so it only selects between the new value and the held one at the register's input. These gates therefore open in more cycles than they write. The same holds for the gates of the header slots and the packet register, which open on the registered clause ready and accept pointer, and for the front end's bundle and skid registers, which open on the registered bundle ready. In each the handshake only selects the write at the registers' inputs, so no input port reaches a gate's enable. With ``scan_en`` low, ``scripts/gate_enable_equiv.sh`` proves the flattened lock table equivalent, register by register, to the same RTL with every gate opened only on the exact write (2,938 points at commit 9ac6792, 838 s).
+The clock gates of the entry tags, the descriptors, the fill request and each engine's search and size registers open on enables taken from registered state. An entry's tag gate opens when an engine with its sizes loaded has a window left to lock and the entry is a possible victim (the lowest free entry, or with none free, any resident entry that is neither stale nor locked). A descriptor's gate opens while either engine's packet register holds a descriptor write to it, even one still waiting behind its engine's headers, and an engine's size gate opens while either engine holds a descriptor write. The search register's gate opens when a header is waiting or one can be taken into the slot that is looked up next, and the header is written when one is there and the search register is free (empty, or done with its header by hits or by the granted allocation). The exact write depends on the search result and the arbiter grant, which come too late for the gate's setup once the clock tree is built, so it only selects between the new value and the held one at the register's input. These gates therefore open in more cycles than they write. The search register's write also waits for a header to arrive, so the clause interface reaches its data inputs and not its gate. The header slots' gates still open on the clause handshake itself. With ``scan_en`` low, ``scripts/gate_enable_equiv.sh`` proves the flattened lock table equivalent, register by register, to the same RTL with every gate opened only on the exact write (2,938 points at commit 9ac6792, 838 s).
 
 Clause rate
 ~~~~~~~~~~~
@@ -209,7 +209,7 @@ The design is flat, so the flat timing across a hierarchy that a partitioned des
 RTL freeze
 ----------
 
-The RTL was frozen at commit 9ac6792 (the lock table's early clock-gate enables), and the outline with it: a core of 242.352 x 120.960 um. Since then two changes have been made. At commit ce04f69, with sign-off's setup report of run base-07 as its reason, a header taken straight from the clause interface no longer loads the window sizes, which keeps the clause interface off the size registers (runs/rtl-size-load.rst). The second, with the global-route report of run base-12 and sign-off's setup report of run base-10 as its reason, takes the clause and bundle handshakes off the enables of the clock gates behind those interfaces (runs/rtl-gate-enables.rst). The base and reduced revisions are built from the second change on, in the frozen outline. Any further RTL change needs a reason from a report, a review finding or a failing test, and the run record that follows it names that reason.
+The RTL was frozen at commit 9ac6792 (the lock table's early clock-gate enables), and the outline with it: a core of 242.352 x 120.960 um. Since then two changes have been made. At commit ce04f69, with sign-off's setup report of run base-07 as its reason, a header taken straight from the clause interface no longer loads the window sizes, which keeps the clause interface off the size registers (runs/rtl-size-load.rst). The second, with the global-route report of run base-12 as its reason, takes the clause handshake off the enable of the search register's clock gate (runs/rtl-gate-enables.rst). The base and reduced revisions are built from the second change on, in the frozen outline. Any further RTL change needs a reason from a report, a review finding or a failing test, and the run record that follows it names that reason.
 
 Floorplan
 ---------

@@ -113,9 +113,6 @@ module kc_clause_queue
   assign following_slot_busy = slot_busy_q[accept_following] && !release_decode[accept_following];
 
   // HEADERS
-  // The clause gates open on registered ready and pointers, and the handshake only selects the
-  // write at the registers' inputs. Enables taken from the clause interface missed the gates'
-  // setup, because a gate is clocked well ahead of the registers that the input budget counts from.
   logic [CLAUSE_SLOTS-1:0][HEADER_BITS-1:0] header;
 
   for (genvar s = 0; s < CLAUSE_SLOTS; s++) begin : g_header
@@ -124,15 +121,13 @@ module kc_clause_queue
 
     kc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clause_ready_q && accept_pointer_q == SLOT_BITS'(s)),
+      .enable      (accept_decode[s]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (accept_decode[s]) begin
-        header_q <= clause_data[HEADER_WINDOW_LSB +: HEADER_BITS];
-      end
+      header_q <= clause_data[HEADER_WINDOW_LSB +: HEADER_BITS];
     end
 
     assign header[s] = header_q;
@@ -168,7 +163,9 @@ module kc_clause_queue
   assign search_load = (search_next && !search_valid_q) || (search_next && done_by_hits) || (search_next && done_by_allocation && allocate);
 
   // The gate opens while a header is waiting or can be taken into the slot looked up next, and
-  // the arriving header and the late load decide at the register's input.
+  // the arriving header and the late load decide at the register's input. An enable taken from
+  // the clause interface missed the gate's setup, because the gate is clocked well ahead of the
+  // registers that the input budget counts from.
   logic search_free;
 
   assign search_free = !search_valid_q || done_by_hits || (done_by_allocation && allocate);
@@ -285,15 +282,13 @@ module kc_clause_queue
 
   kc_clock_gate u_packet_gate (
     .clk         (clk),
-    .enable      (clause_ready_q),
+    .enable      (packet_accept),
     .test_enable (scan_en),
     .gated_clk   (packet_clk)
   );
 
   always_ff @(posedge packet_clk) begin
-    if (packet_accept) begin
-      packet_q <= clause_data[PACKET_BITS-1:0];
-    end
+    packet_q <= clause_data[PACKET_BITS-1:0];
   end
 
   // A packet waits until every earlier header of its engine has finished locking.

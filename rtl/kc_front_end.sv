@@ -200,37 +200,31 @@ module kc_front_end
   end
 
   // BUNDLE AND SKID REGISTERS
-  // The gates open on the registered ready, and the bundle handshake only selects the write at
-  // the registers' inputs, so the bundle interface stays off the gates' enables.
   logic bundle_clk;
   logic skid_clk;
 
   kc_clock_gate u_bundle_gate (
     .clk         (clk),
-    .enable      (free && (skid_valid || bundle_ready)),
+    .enable      (load_bundle),
     .test_enable (scan_en),
     .gated_clk   (bundle_clk)
   );
 
   always_ff @(posedge bundle_clk) begin
-    if (load_bundle) begin
-      bundle_q <= skid_valid ? skid_q : bundle_data;
-      bundle_slot <= skid_valid ? skid_slot : accept_slot;
-    end
+    bundle_q <= skid_valid ? skid_q : bundle_data;
+    bundle_slot <= skid_valid ? skid_slot : accept_slot;
   end
 
   kc_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (bundle_ready && !free),
+    .enable      (load_skid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    if (load_skid) begin
-      skid_q <= bundle_data;
-      skid_slot <= accept_slot;
-    end
+    skid_q <= bundle_data;
+    skid_slot <= accept_slot;
   end
 
   // PASS REGISTERS

@@ -1,5 +1,5 @@
-RTL change after freeze: no input port on a clock-gate enable
-=============================================================
+RTL change after freeze: the search register's gate leaves out the clause interface
+==================================================================================
 
 Reason
 ------
@@ -18,33 +18,15 @@ The port budget counts from the mean register arrival (463.5 ps here), but a clo
 Change
 ------
 
-Every gate behind the clause and bundle interfaces now opens on registered state, and the handshake selects the write at the registers' inputs:
+The search register's gate opens on registered state only: a queued header, or clause ready with the accept pointer at the slot that is looked up next. The register is written when a header is there (queued or arriving) and the register is free, exactly as before, and the arriving header now only selects the write at its inputs. The clause interface reaches the register's data inputs, which are clocked with the register and have a setup time of about 30 ps, and no longer its gate.
 
-.. list-table::
-   :header-rows: 1
+The first version of the change did the same for every gate behind the clause and bundle interfaces: the six header slots and the packet register of each queue, and the front end's bundle and skid registers. It passed lint, the four-state simulation and sign-off's bench (15 of 15 items, 8 reads per clock, latency 6), but each of those registers then needs a hold multiplexer, and the netlist grew so that it started at 44.46% in the fixed outline::
 
-   * - gate
-     - opened on
-     - written when
-   * - header slot s (``kc_clause_queue``)
-     - clause ready and accept pointer at s
-     - a header is accepted into s
-   * - search register
-     - a queued header, or clause ready with the accept pointer at the slot looked up next
-     - a header is there and the register is free
-   * - packet register
-     - clause ready
-     - a packet is accepted
-   * - bundle register (``kc_front_end``)
-     - no read left, and a skid entry or bundle ready
-     - as before
-   * - skid register
-     - bundle ready while reads are left
-     - as before
+   [ERROR FLW-0914] the netlist starts at 44.46% in the fixed outline, not within 0.5 of 43%
 
-A register writes in exactly the cycles it wrote before, and its gate opens in those cycles and in some more. The input ports now reach the registers' data inputs only, which are clocked with the registers and keep their setup time of about 30 ps.
+With the search register alone the netlist starts at 43.09% (8,138.6 um2 of cells). The header gates keep their enables from the clause handshake, with 11 to 20 ps of setup left at global route in base-12, and remain open as a timing risk after routing.
 
 Checks
 ------
 
-On the changed RTL lint, the four-state simulation and sign-off's lock, design and bench items passed: bench 15 of 15 items, 8 reads per clock, latency 6 cycles. Mutants and coverage run in CI. ``scripts/gate_enable_equiv.sh`` was not run on this change; equivalence to the RTL and gate-level simulation run in the next ``make signoff``.
+On the kept change lint, the four-state simulation and sign-off's lock, design and bench items passed. Mutants and coverage run in CI. ``scripts/gate_enable_equiv.sh`` was not run on this change; equivalence to the RTL and gate-level simulation run in the next ``make signoff``.
