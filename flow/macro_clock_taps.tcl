@@ -106,10 +106,16 @@ foreach gate_name [dict keys $gates] {
     set target [expr {$register_mean - $early - $gate_delay}]
     set best ""
     set best_cost 1e9
+    set nearest ""
+    set nearest_lateness 1e9
     foreach tap $taps {
         lassign $tap net arrival x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
         set lateness [expr {$arrival + $ps_per_um * $distance - $target}]
+        if {$lateness < $nearest_lateness} {
+            set nearest_lateness $lateness
+            set nearest $net
+        }
         if {$lateness > 0} {
             continue
         }
@@ -119,8 +125,17 @@ foreach gate_name [dict keys $gates] {
             set best $net
         }
     }
+
+    # The advance keeps 10 ps over the macros' 50 ps hold, so a gate at the
+    # far end of a row may take the earliest tap up to 10 ps late and leave
+    # the rest to hold repair. On run base-13's tree the gates of the east
+    # bank missed the target by 2.5 ps (mean register arrival 382.9 ps).
+    if {$best eq "" && $nearest_lateness <= 10.0} {
+        utl::warn FLW 915 [format "%s tapped %.1f ps later than its target" $gate_name $nearest_lateness]
+        set best $nearest
+    }
     if {$best eq ""} {
-        utl::error FLW 912 "no core_clk tree net early enough for $gate_name"
+        utl::error FLW 912 [format "no core_clk tree net early enough for %s, the earliest is %.1f ps late" $gate_name $nearest_lateness]
     }
     $clock_pin connect $best
     lassign [[[$best getFirstOutput] getInst] getLocation] tap_x tap_y
