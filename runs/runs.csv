@@ -48,3 +48,5 @@ base-11e,a51558f,ECO reroute (killed for memory in pass 4 at 591 markers),n/a,n/
 base-12,15d09a1,clock tree,+1.0,n/a,0.0,-0.0,n/a,n/a,n/a,43.23,n/a
 base-12,15d09a1,global route,-20.4,n/a,-20.4,+4.0,0,n/a,n/a,43.23,67632
 reduced-07,4713711,global route (stopped in hold repair at -75.7),+15.0,n/a,0.0,-75.7,0,n/a,n/a,n/a,n/a
+base-12,15d09a1,detailed route (flow SDC on extraction),-2.2,n/a,-4.3,-13.9,0,0,n/a,43.23,67632
+base-12,15d09a1,ECO repair on its extraction,+7.0,n/a,0.0,+3.0,n/a,n/a,n/a,43.23,n/a

@@ -1,0 +1,77 @@
+Base revision: make signoff with the global-route margins and the ECO reroute
+=============================================================================
+
+Run ``base-12`` is ``make signoff`` on a clean clone of commit 15d09a1 (twelve threads, build under /var/cache), the first whole run with the SDC read again after the balance step (793def4), the global-route stage's slew and hold margins and second round (673db3a), 0.25 kept back on M5 to M7, and the ECO stage that routes the core again. It routed with no marker. Its ECO stage was routing when this record was written, so its final figures, views and sign-off are not here.
+
+.. image:: base-12-routed.png
+
+Stages
+------
+
+Synthesis took 3 min, placement 14 min, the tree 16 min, the global-route stage 76 min and the router 1 h 48 min. The tree's setup repair went from -74.6 ps (ten clock-gate enables of the clause queues and the front end's skid gate) to +1.0 ps, and its hold repair added 2,666 buffers. At global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - global route
+     - no overflow, 970,315 um
+   * - slew repair, 15% margin
+     - 202 violations, 328 buffers
+   * - setup repair to 15 ps
+     - from -100.2 ps (942 endpoints) to +15.1 ps
+   * - hold repair to 4 ps
+     - from -45.9 ps (2,641 endpoints) to +4.0 ps, 2,764 buffers
+   * - second round after legalization
+     - setup from -26.3 ps (22 endpoints) to -20.4 ps, one endpoint left; hold 11 endpoints, 12 buffers
+   * - stage end
+     - setup -20.4 ps, hold +4.0 ps, 67,632 cells
+
+The endpoint left is the enable of engine 1's search-register clock gate, from ``seq1_clause_data[0]``: the port's buffer sat 57 um from the pin, and the gate is clocked 165 ps ahead of the register that the input budget counts from (runs/rtl-gate-enables.rst). The router's passes left 25,127, 3,340, 2,288, 57, 2, 2 and 0 markers.
+
+Routed result
+-------------
+
+The ECO stage reads the routed database on its own SPEF with the flow's SDC::
+
+   [INFO FLW-0950] eco before WC: setup -2.2 ps (TNS -4.3 ps), hold -5.7 ps (TNS -16.2 ps)
+   [INFO FLW-0950] eco before BC: setup 205.2 ps (TNS 0.0 ps), hold -13.9 ps (TNS -521.4 ps)
+   [INFO FLW-0951] eco before: 28 slew, 0 capacitance and 0 fanout violations
+   [INFO FLW-0959] eco: clock leaf clknet_4_10__leaf_u_port0.g_port\[0\].port_clk at 95.2 ps split with 2 buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, flow SDC on extraction
+     - base-11 (6e3d065)
+     - base-12 (15d09a1)
+   * - setup, SS
+     - -1.8 ps
+     - -2.2 ps (TNS -4.3 ps)
+   * - hold, SS / FF
+     - -10.3 / -30.1 ps (TNS -18.5 ns at FF)
+     - -5.7 / -13.9 ps (TNS -0.52 ns at FF)
+   * - data slew over 320 ps at SS
+     - 106 pins
+     - 28 pins, up to 357 ps
+   * - leaves over 55 ps at SS
+     - 10, up to 81.4 ps
+     - 5, up to 95.2 ps
+   * - router markers
+     - 0
+     - 0
+
+Reading the SDC after the balance step took the west inputs' hold at FF from -30.1 to -13.9 ps and its TNS by a factor of 35, and the slew margin took the slew misses from 106 pins to 28. The search-register gate, -20.4 ps on global-route parasitics, read within the -2.2 ps here. The worst leaf is again a read-port leaf in the band, at 95.2 ps.
+
+ECO repair
+----------
+
+The stage split five leaves (10 buffers), buffered 49 slew nets, upsized one driver and added 221 hold buffers::
+
+   [INFO FLW-0950] eco repaired WC: setup 7.0 ps (TNS 0.0 ps), hold 3.6 ps (TNS 0.0 ps)
+   [INFO FLW-0950] eco repaired BC: setup 233.5 ps (TNS 0.0 ps), hold 3.0 ps (TNS 0.0 ps)
+   [INFO FLW-0951] eco repaired: 0 slew, 0 capacitance and 0 fanout violations
+   [INFO FLW-0952] eco: 501 cells placed, 67630 kept in place, 501 nets changed
+
+It then removed the wires of 67,760 nets and routed them again. Not done at the time of this record: the ECO route, extraction, views, sign-off and the project's checks on this run.

@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-10](runs/base-10-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The latest sign-off is that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-11, the flow with base-10's fixes (commit 6e3d065), routed with no marker again and reads setup -1.8 ps at SS on its extraction, but hold at FF -30.1 ps on the west inputs; it was stopped before sign-off (runs/base-11-routed.rst). The ECO stage now repairs on the routed database's own extraction (base-10e: +9.2 ps setup, +3.0 ps hold on its parasitics), but its routing of the changed nets stopped with DRT-1231, and the stage now routes every net again, which has not been run (runs/base-10e-eco.rst). The reduced revision's global route now passes with its setup repaired to +12.2 ps (runs/reduced-06-global-route.rst). See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** The latest sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). The ECO stage now routes the whole core again after its repair and upsizes drivers that `repair_design` leaves too slow; on base-11's database it cleared every setup, hold and slew miss on its own parasitics, but its route was killed for memory when a second router started (runs/base-11e-eco.rst). Run base-12 (`make signoff` of commit 15d09a1) ended global route with one miss, -20.4 ps on the enable of a search-register clock gate fed from a west input; its buffer sat 57 um from the pin, and the gate is clocked 165 ps ahead of the registers that the budget counts from. Commit 15b4a12 puts every port buffer at its pin and commit 277758f takes the clause interface off that gate's enable (runs/rtl-gate-enables.rst). `make signoff` now keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. The reduced revision's global-route hold repair stops at -75.7 ps on slot-map scan inputs (runs/reduced-07-global-route.rst). See "Closed and open" below.
 
 ## Targets and results
 
@@ -66,8 +66,8 @@ The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-
 Closed:
 
 - the interface specification, the plan, and the review table, with finding M1 (six clause slots) and the review of the band above the macros (P1 to P9);
-- the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with one change since, at ce04f69 (runs/rtl-size-load.rst);
-- the reference model and the self-checking testbench: all runs pass on ce04f69, 8.0 reads per clock at 6 cycles, coverage 100% of lines and branches, mutants 2 of 2 items with three listed survivors (`make function`, and again in base-10's sign-off);
+- the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with two changes since, at ce04f69 (runs/rtl-size-load.rst) and 277758f (runs/rtl-gate-enables.rst);
+- the reference model and the self-checking testbench: all runs pass on ce04f69 (bench items again on 277758f), 8.0 reads per clock at 6 cycles, coverage 100% of lines and branches, mutants 2 of 2 items with three listed survivors (`make function`, and again in base-10's sign-off);
 - routing to zero markers, DRC and LVS on the base revision (run base-10): the router's markers fell from 25,023 after its first pass to none after its seventh, in 2 h 12 min;
 - clock port skew in sign-off at every corner and mode (base-10: within 38.8 ps, limits 50 and 62.5 ps);
 - constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained and sdc checks pass on base-10;
@@ -80,10 +80,10 @@ Closed:
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- one sign-off run on one database from `make signoff`. With the ECO stage routing the whole core again, `make signoff` takes about two and a half hours more than base-10's five, longer than a working session; the global-route stage's new slew and hold margins and second repair round (commit 673db3a, not yet run to its end) are meant to leave the ECO stage nothing to do, in which case it keeps the wires;
-- setup and hold: base-10's sign-off read setup -10.2 ps at SS and hold down to -7.0 ps at FF in func; base-11, on the flow's SDC, setup -1.8 ps and hold -30.1 ps at FF, the west clause inputs into queue headers clocked 73 ps after the register that the budgets counted from, a reference chosen before the balance step (read again after it since commit 793def4);
-- hold of the reset pins into their synchronizers in shift mode (-34.8 ps at SS in base-10's sign-off): the flow's SDC keeps that check since commit 0d47d00, and the ECO stage repaired it on base-10's database (base-10e), which was not routed;
-- data slew over 320 ps at SS (113 pins in base-10, 106 in base-11), and clock-pin slew over 60 ps at TT on read-port leaves that routing detoured around the band (up to 2.7 times their placement estimate); the ECO stage splits such leaves on the extraction, not yet routed; the project's clock window on the final layout (base-10: core_clk -38.4/+77.9 ps at SS);
-- the ECO stage's routing: on base-10e, routing only the changed nets took 45 minutes a pass and stopped in its third pass with DRT-1231 on untouched scan pins; the stage now removes every signal wire and routes from the guides, not yet run;
-- the reduced revision: its global route passes at 0.15 kept back on M5 to M7 and its setup repair reaches +12.2 ps (reduced-06), but its hold repair at global route, detailed routing, equivalence to the base and sign-off have not been run; release 1.0;
+- one sign-off run on one database from `make signoff`. A whole run with the ECO stage routing the core again takes about eight hours at twelve threads (base-12: synthesis and placement 18 min, tree 16 min, global route 76 min, each detailed route about 2 h), longer than a working session; stage reuse lets it go on in the next session, but the release run starts from an empty build, so the first route must come out clean enough for the ECO stage to keep it, or the stage's route must get shorter;
+- only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
+- setup: the clause-interface paths into the clause queues' clock-gate enables. The search register's gate no longer takes the interface (commit 277758f, not yet run through the flow); the header slots' gates still do, with 11 to 20 ps left at global route in base-12 and a 10.2 ps miss in base-10's sign-off; changing them too would start the netlist at 44.46%;
+- hold at FF on the west clause inputs (base-11: -30.1 ps, with the budgets' reference register chosen before the balance step; read after it since commit 793def4), and the reset pins' hold in shift mode (base-10: -34.8 ps), both repaired by the ECO stage on its own parasitics in base-11e, not yet on a routed result;
+- data slew over 320 ps at SS (113 pins in base-10, 106 in base-11) and clock-pin slew over 60 ps at TT on read-port leaves that routing detours around the band; the ECO stage's slew repair, driver upsizing and leaf split cleared them on base-11e's own parasitics, not yet on a routed result; the project's clock window on the final layout (base-10: core_clk -38.4/+77.9 ps at SS);
+- the reduced revision: global route with no overflow and setup repaired to +15.0 ps, but hold repair stuck at -75.7 ps on engine 0's slot-map scan inputs, about 120 ps worse than on the tree's placement estimate (reduced-07); detailed routing, equivalence to the base and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
