@@ -3,7 +3,7 @@ Lompoc-KC integration notes
 
 Lompoc-KC is a flat ASAP7 hard block with two clocks, two resets, full scan and one supply pair. The sequencer ports lie on the west edge, the operand outputs on the north edge and the AXI4 read port on the south edge. The east edge has no pins. The block comes in two revisions of one netlist. The reduced revision is the base revision with a strip taken off its south part. These notes give what the top level needs to place, connect, time and test the block. The behaviour at the ports is given in the interface specification (Lompoc-KC interface).
 
-Unless another run is named, a figure comes from run base-07, the first routed base revision (frozen RTL at commit 9ac6792), and from the sign-off run on it (Routed pass of the base revision with the spread placement, section Final stage and sign-off run). Run base-10 routed the changed floorplan (macro rows 13 steps below the north edge) on the RTL of commit ce04f69, the one change made after the freeze (Lompoc-KC specification, section RTL freeze), with no router marker, and its sign-off is recorded in Base revision: whole sign-off run on the reworked flow. Its views were written from its final database after the ECO stage renamed 41 nets. Where the new floorplan changes a figure below, the change is noted. The other figures have not yet been taken again from base-10, and they replace those of base-07 once the base is signed off. The reduced revision has its clock tree (run reduced-04), but its routing and sign-off have not been run.
+Unless another run is named, a figure comes from run base-07, the first routed base revision (frozen RTL at commit 9ac6792), and from the sign-off run on it (Routed pass of the base revision with the spread placement, section Final stage and sign-off run). Run base-10 routed the changed floorplan (macro rows 13 steps below the north edge) on the RTL of commit ce04f69, the first of two changes made after the freeze (Lompoc-KC specification, section RTL freeze), with no router marker, and its sign-off is recorded in Base revision: whole sign-off run on the reworked flow. Its views were written from its final database after the ECO stage renamed 41 nets. Where the new floorplan changes a figure below, the change is noted. The other figures have not yet been taken again from base-10, and they replace those of base-07 once the base is signed off. The reduced revision has its clock tree (run reduced-04) and its global route (run reduced-07, stopped in hold repair), but its routing and sign-off have not been run.
 
 Hand-off views
 --------------
