@@ -62,6 +62,8 @@ The ECO stage reads the routed database on its own SPEF with the flow's SDC::
      - 0
      - 0
 
+Read again on the same database and SPEF with the flow's SDC, only two endpoints have less than 7.5 ps of setup at SS: the search-register gate enable from ``seq1_clause_data[0]`` (-2.2 ps) and ``u_front0.bank_read_row[22]`` from the bundle's slot register (-2.1 ps). The header-slot gate enables, 11 to 20 ps at global route, have more than 15 ps here. The hold misses at FF are scan links and the front end's skid slot (down to -13.9 ps) and AXI read data into the response FIFO (down to -3.3 ps).
+
 Reading the SDC after the balance step took the west inputs' hold at FF from -30.1 to -13.9 ps and its TNS by a factor of 35, and the slew margin took the slew misses from 106 pins to 28. The search-register gate, -20.4 ps on global-route parasitics, read within the -2.2 ps here. The worst leaf is again a read-port leaf in the band, at 95.2 ps.
 
 ECO repair
