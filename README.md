@@ -85,5 +85,6 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - setup: the clause-interface paths into the clause queues' clock-gate enables. The search register's gate no longer takes the interface (commit 277758f, not yet run through the flow); the header slots' gates still do, with 11 to 20 ps left at global route in base-12 and over 15 ps on its extraction, after a 10.2 ps miss in base-10's sign-off; changing them too would start the netlist at 44.46%;
 - hold at FF on the west clause inputs (base-11: -30.1 ps, with the budgets' reference register chosen before the balance step; read after it since commit 793def4), and the reset pins' hold in shift mode (base-10: -34.8 ps), both repaired by the ECO stage on its own parasitics in base-11e, not yet on a routed result;
 - data slew over 320 ps at SS (113 pins in base-10, 106 in base-11) and clock-pin slew over 60 ps at TT on read-port leaves that routing detours around the band; the ECO stage's slew repair, driver upsizing and leaf split cleared them on base-11e's own parasitics, not yet on a routed result; the project's clock window on the final layout (base-10: core_clk -38.4/+77.9 ps at SS);
+- the reduced revision's placement hook stitches the scan chains again by its own placement (every reduced run so far), while the revision must keep the base's chains; on base-13's netlist the stitch stops with FLW-0937 (runs/reduced-08-placement.rst);
 - the reduced revision: global route with no overflow and setup repaired to +15.0 ps, but hold repair stuck at -75.7 ps on engine 0's slot-map scan inputs, about 120 ps worse than on the tree's placement estimate (reduced-07); detailed routing, equivalence to the base and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
