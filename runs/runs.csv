@@ -51,3 +51,4 @@ reduced-07,4713711,global route (stopped in hold repair at -75.7),+15.0,n/a,0.0,
 base-12,15d09a1,detailed route (flow SDC on extraction),-2.2,n/a,-4.3,-13.9,0,0,n/a,43.23,67632
 base-12,15d09a1,ECO repair on its extraction,+7.0,n/a,0.0,+3.0,n/a,n/a,n/a,43.23,n/a
 reduced-08,a82cc6b,placement (stopped in the scan stitch: FLW-0937),n/a,n/a,n/a,n/a,n/a,n/a,n/a,48.27,n/a
+base-12,15d09a1,ECO reroute,n/a,n/a,n/a,n/a,n/a,0,n/a,43.23,n/a
