@@ -76,7 +76,7 @@ The stage split five leaves (10 buffers), buffered 49 slew nets, upsized one dri
    [INFO FLW-0951] eco repaired: 0 slew, 0 capacitance and 0 fanout violations
    [INFO FLW-0952] eco: 501 cells placed, 67630 kept in place, 501 nets changed
 
-It then removed the wires of 67,760 nets and routed them again, on twelve threads, in 2 h 0 min. The passes left 24,784, 3,212, 2,306, 82, 4, 3, 3 and 0 markers, the memory peaked at 32.6 GB, and no antenna violation was found, so no repair round ran::
+It then removed the wires of 67,760 nets and routed them again, on twelve threads, in about two hours. The passes left 24,784, 3,212, 2,306, 82, 4, 3, 3 and 0 markers, the memory peaked at 32.6 GB, and no antenna violation was found, so no repair round ran::
 
    [INFO DRT-0199]   Number of violations = 0.
    [INFO FLW-0963] eco: 0 antenna repair rounds
