@@ -90,9 +90,9 @@ Sign-off and checks
    SUMMARY core_clk WC mean 426.5 low -40.5 high +41.5 port 40.2 slew 52.4 buffers 1467
    FAIL clock_arrivals: core_clk at WC spreads -40.5/+41.5 ps, beyond +-40 ps
 
-Sign-off had passed lock, placement, size, structure, design, lvs, equiv, grid, rtl, coverage, macros, crossings, parasitics, corners, power, routing, ir and bench when this record was written. Every electrical item passed, so its pending row failed as stale. Slack missed on three endpoints::
+Sign-off had passed lock, placement, size, structure, design, lvs, equiv, grid, rtl, coverage, macros, crossings, parasitics, corners, power, routing, ir, bench, gatesim (22 of 22) and drc (32,795 markers in 16 rules that stock blocks break too) when this record was written. Every electrical item passed, so its pending row failed as stale. Slack missed on three endpoints::
 
    fail setup/func/SS: -0.007598 ns (at least 0), seq1_clause_data[0] to u_lock_table.g_engine[1].u_queue.u_search_gate.u_icg/ENA; 1 of 22165 endpoints miss
    fail hold/func/FF: -0.010491 ns (at least 0), u_port0.g_port[0].port_q[93]$_DFF_P_/QN to u_port0.g_port[3].port_q[93]$_DFF_P_/SI; 2 of 22145 endpoints miss
 
-The setup miss is the path that the RTL of commit 277758f removes. The hold misses (also -7.2 ps at TT, and the same in shift) are one scan link between read-port registers, which the ECO stage's repair left at +3 ps on its estimate. The remaining checks (mutants, gate-level simulation, DRC, clocks, the constraint checks) had not finished when the session ended.
+The setup miss is the path that the RTL of commit 277758f removes. The hold misses (also -7.2 ps at TT, and the same in shift) are one scan link between read-port registers, which the ECO stage's repair left at +3 ps on its estimate. The remaining checks (mutants, clocks, the constraint checks) had not finished when the session ended.

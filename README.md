@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-10](runs/base-10-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The latest sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). The ECO stage now routes the whole core again after its repair and upsizes drivers that `repair_design` leaves too slow; on base-11's database it cleared every setup, hold and slew miss on its own parasitics, but its route was killed for memory when a second router started (runs/base-11e-eco.rst). Run base-12 (`make signoff` of commit 15d09a1, with the ECO stage's repair and second route, both routes at zero markers) reached sign-off: electrical, routing, LVS, equivalence, IR drop, power and the bench pass, slack misses on three endpoints (setup -7.6 ps at SS on one, hold -10.5 ps at FF on a scan link) and the clock window by 1.5 ps, and the rest had not finished when the session ended (runs/base-12-routed.rst). It had ended global route with one miss, -20.4 ps on the enable of a search-register clock gate fed from a west input; its buffer sat 57 um from the pin, and the gate is clocked 165 ps ahead of the registers that the budget counts from. Commit 15b4a12 puts every port buffer at its pin and commit 277758f takes the clause interface off that gate's enable (runs/rtl-gate-enables.rst). `make signoff` now keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. The reduced revision's global-route hold repair stops at -75.7 ps on slot-map scan inputs (runs/reduced-07-global-route.rst). See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** The latest sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). The ECO stage now routes the whole core again after its repair and upsizes drivers that `repair_design` leaves too slow; on base-11's database it cleared every setup, hold and slew miss on its own parasitics, but its route was killed for memory when a second router started (runs/base-11e-eco.rst). Run base-12 (`make signoff` of commit 15d09a1, with the ECO stage's repair and second route, both routes at zero markers) reached sign-off: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass, slack misses on three endpoints (setup -7.6 ps at SS on one, hold -10.5 ps at FF on a scan link) and the clock window by 1.5 ps, and the rest had not finished when the session ended (runs/base-12-routed.rst). It had ended global route with one miss, -20.4 ps on the enable of a search-register clock gate fed from a west input; its buffer sat 57 um from the pin, and the gate is clocked 165 ps ahead of the registers that the budget counts from. Commit 15b4a12 puts every port buffer at its pin and commit 277758f takes the clause interface off that gate's enable (runs/rtl-gate-enables.rst). `make signoff` now keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. The reduced revision's global-route hold repair stops at -75.7 ps on slot-map scan inputs (runs/reduced-07-global-route.rst). See "Closed and open" below.
 
 ## Targets and results
 
