@@ -167,14 +167,26 @@ est::set_parasitics_src placement
 utl::info FLW 961 [format "eco: worst setup %.1f ps, hold %.1f ps once the estimate is set for changed nets" \
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Leaf split, after the estimate is set so that the new nets get one
+# Leaf split
 set leaf_buffers 0
+set leaf_nets {}
 foreach entry $slow_leaves {
     lassign $entry net slew
+    set name [$net getName]
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend leaf_nets [$iterm getNet]
+        }
+    }
     set count [leaf_split $block $net $leaf_span_limit $dbu]
-    utl::info FLW 959 [format "eco: clock leaf %s at %.1f ps split with %d buffers" [$net getName] $slew $count]
+    utl::info FLW 959 [format "eco: clock leaf %s at %.1f ps split with %d buffers" $name $slew $count]
     incr leaf_buffers $count
+    lappend leaf_nets $net
+    for {set suffix 0} {[$block findNet ${name}_split$suffix] ne "NULL"} {incr suffix} {
+        lappend leaf_nets [$block findNet ${name}_split$suffix]
+    }
 }
+set leaf_nets [lsort -unique $leaf_nets]
 utl::info FLW 960 "eco: $leaf_buffers clock leaf buffers added"
 
 # Drivers of nets that are still over the slew limit get the next stronger
@@ -235,6 +247,23 @@ proc upsize_slew_drivers {report} {
 # nets that the first call mended (17 pins up to 334 ps on run base-10).
 # The margin of 5% is kept for the routes of the changed nets.
 repair_design -slew_margin 5 -verbose
+
+# The split edits the database directly, so the timer keeps the extracted
+# parasitics of each split leaf and its parent net, and repair does not
+# estimate them again. They are estimated here, once the repair has set up
+# its estimator. On run base-12 the parent of a split read-port leaf kept
+# its routed detour (24.6 fF where the estimate gives 12.5 fF), the repair
+# saw that launch clock 21 ps late, and a scan link missed hold by 10.5 ps
+# once the net was routed again.
+foreach net $leaf_nets {
+    set driver [$net getFirstOutput]
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+}
+sta::delays_invalid
+utl::info FLW 966 [format "eco: %d clock nets of split leaves estimated again, worst setup %.1f ps, hold %.1f ps" \
+                       [llength $leaf_nets] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(FLOW_DIR)/hold_repair.tcl
