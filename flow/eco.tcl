@@ -105,11 +105,94 @@ set dbu [$block getDefUnits]
 set leaf_slew_limit 55.0
 set leaf_span_limit 12.0
 set slow_leaves [leaf_nets_over $leaf_slew_limit]
+foreach entry $slow_leaves {
+    lassign $entry net slew
+    utl::info FLW 946 [format "eco: clock leaf %s at %.1f ps of slew" [$net getName] $slew]
+}
+
+# WINDOW LEAVES
+# The specification keeps every register within 40 ps of its clock's mean
+# arrival. A leaf with a register later than 35 ps after the mean at the
+# slow corner is split as well, which shortens its wire and its load: on
+# run base-12 the latest registers (+41.5 ps) hung on leaves of eight and
+# nine sinks that took 47 ps from their parent. A leaf with a register
+# more than 35 ps before the mean gets a copy of its buffer in front of it,
+# unless that would push its latest register past the limit.
+proc clock_pin_arrivals {clock} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        dict set arrivals $iterm [expr {[get_property $pin arrival_max_rise]}]
+    }
+    return $arrivals
+}
+
+proc report_window {stage} {
+    foreach clock {core_clk fabric_clk} {
+        set values [dict values [clock_pin_arrivals $clock]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        utl::info FLW 947 [format "eco %s: %s at the slow corner %+.1f/%+.1f ps around its mean" $stage $clock \
+                               [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    }
+}
+
+report_window extracted
+set window_limit 35.0
+set leaf_delay_ps 15.0
+set late_leaves {}
+set early_leaves {}
+foreach clock {core_clk fabric_clk} {
+    set arrivals [clock_pin_arrivals $clock]
+    if {![dict size $arrivals]} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set leaf_low [dict create]
+    set leaf_high [dict create]
+    dict for {iterm arrival} $arrivals {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![leaf_is_repeater [$driver getInst]]} {
+            continue
+        }
+        if {![dict exists $leaf_low $net] || $arrival < [dict get $leaf_low $net]} {
+            dict set leaf_low $net $arrival
+        }
+        if {![dict exists $leaf_high $net] || $arrival > [dict get $leaf_high $net]} {
+            dict set leaf_high $net $arrival
+        }
+    }
+    set late 0
+    set early 0
+    dict for {net high} $leaf_high {
+        set low [dict get $leaf_low $net]
+        if {$high > $mean + $window_limit} {
+            lappend late_leaves [list $net [expr {$high - $mean}]]
+            incr late
+        } elseif {$low < $mean - $window_limit && $high + $leaf_delay_ps < $mean + $window_limit} {
+            lappend early_leaves [list $net [expr {$low - $mean}]]
+            incr early
+        }
+    }
+    utl::info FLW 943 [format "eco: %s mean %.1f ps at the slow corner, %d leaves late and %d early beyond %.0f ps" \
+                           $clock $mean $late $early $window_limit]
+}
+set split_leaves $slow_leaves
+foreach entry $late_leaves {
+    lassign $entry net offset
+    utl::info FLW 945 [format "eco: clock leaf %s has a register %+.1f ps from the mean" [$net getName] $offset]
+    if {[lsearch -exact -index 0 $split_leaves $net] < 0} {
+        lappend split_leaves $entry
+    }
+}
 
 # An input that already meets every limit is kept as it is. The repair's
 # margins would otherwise resize cells on paths that pass, and the whole
 # core would be routed again for nothing.
-set input_clean [expr {[llength $slow_leaves] == 0
+set input_clean [expr {[llength $split_leaves] == 0 && [llength $early_leaves] == 0
                        && [sta::max_slew_violation_count] == 0
                        && [sta::max_capacitance_violation_count] == 0
                        && [sta::max_fanout_violation_count] == 0}]
@@ -170,8 +253,8 @@ utl::info FLW 961 [format "eco: worst setup %.1f ps, hold %.1f ps once the estim
 # Leaf split
 set leaf_buffers 0
 set leaf_nets {}
-foreach entry $slow_leaves {
-    lassign $entry net slew
+foreach entry $split_leaves {
+    set net [lindex $entry 0]
     set name [$net getName]
     foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -179,12 +262,48 @@ foreach entry $slow_leaves {
         }
     }
     set count [leaf_split $block $net $leaf_span_limit $dbu]
-    utl::info FLW 959 [format "eco: clock leaf %s at %.1f ps split with %d buffers" $name $slew $count]
+    utl::info FLW 959 [format "eco: clock leaf %s split with %d buffers" $name $count]
     incr leaf_buffers $count
     lappend leaf_nets $net
     for {set suffix 0} {[$block findNet ${name}_split$suffix] ne "NULL"} {incr suffix} {
         lappend leaf_nets [$block findNet ${name}_split$suffix]
     }
+}
+
+# Early leaves
+foreach entry $early_leaves {
+    lassign $entry net offset
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    set input ""
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+        }
+    }
+    if {$input eq ""} {
+        continue
+    }
+    set parent [$input getNet]
+    set suffix 0
+    while {[$block findInst "[$leaf_buffer getName]_delay$suffix"] ne "NULL"
+           || [$block findNet "[$net getName]_delay$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    set master [$leaf_buffer getMaster]
+    set delay [odb::dbInst_create $block $master "[$leaf_buffer getName]_delay$suffix"]
+    set delay_net [odb::dbNet_create $block "[$net getName]_delay$suffix"]
+    $delay_net setSigType CLOCK
+    set input_name [[$input getMTerm] getName]
+    set output_name [[[$leaf_buffer getFirstOutput] getMTerm] getName]
+    $input disconnect
+    [$delay findITerm $input_name] connect $parent
+    [$delay findITerm $output_name] connect $delay_net
+    $input connect $delay_net
+    $delay setLocation {*}[$leaf_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    utl::info FLW 944 [format "eco: clock leaf %s at %.1f ps from the mean delayed by %s" [$net getName] $offset [$delay getName]]
+    incr leaf_buffers
+    lappend leaf_nets $parent $delay_net
 }
 set leaf_nets [lsort -unique $leaf_nets]
 utl::info FLW 960 "eco: $leaf_buffers clock leaf buffers added"
@@ -263,6 +382,7 @@ foreach net $leaf_nets {
 sta::delays_invalid
 utl::info FLW 966 [format "eco: %d clock nets of split leaves estimated again, worst setup %.1f ps, hold %.1f ps" \
                        [llength $leaf_nets] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_window estimated
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
@@ -279,6 +399,7 @@ for {set round 1} {$round <= 3} {incr round} {
 utl::info FLW 965 "eco: $upsized slew drivers upsized"
 source $::env(FLOW_DIR)/hold_repair.tcl
 report_figures repaired
+report_window repaired
 
 # LEGALIZATION
 # Cells that the repair neither added, resized nor moved are locked, so
