@@ -1,3 +1,16 @@
-source $::env(FLOW_DIR)/scan_stitch.tcl
+# SCAN CHAINS
+# The reduced revision is built from the base's stitched netlist, so its
+# chains are kept as they are and the base's chain list goes with them.
+if {$::env(STRIP_REMOVED)} {
+    set base_chains [string map {.scan.v .scan_chains.txt} $::env(SYNTH_NETLIST_FILES)]
+    if {![file readable $base_chains]} {
+        utl::error FLW 941 "no readable chain list $base_chains beside the base's scan netlist"
+    }
+    file copy -force $base_chains $::env(RESULTS_DIR)/scan_chains.txt
+    utl::info FLW 942 "scan chains of the base netlist kept, list from $base_chains"
+} else {
+    source $::env(FLOW_DIR)/scan_stitch.tcl
+}
+
 source $::env(FLOW_DIR)/port_buffers.tcl
 source $::env(FLOW_DIR)/global_connect.tcl
