@@ -1,8 +1,10 @@
 # SCAN CHAINS
 # The reduced revision is built from the base's stitched netlist, so its
 # chains are kept as they are and the base's chain list goes with them.
+# The placement stage no longer sees the netlist's path, so the list is
+# taken from the base's hand-off folder, where that netlist is written.
 if {$::env(STRIP_REMOVED)} {
-    set base_chains [string map {.scan.v .scan_chains.txt} $::env(SYNTH_NETLIST_FILES)]
+    set base_chains $::env(PROJECT_DIR)/build/base/out/lompoc_kc.scan_chains.txt
     if {![file readable $base_chains]} {
         utl::error FLW 941 "no readable chain list $base_chains beside the base's scan netlist"
     }
