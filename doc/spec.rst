@@ -176,7 +176,7 @@ Every register of a clock must lie within 40 ps of that clock's mean arrival at 
 
 In run base-07 the window was -68/+82 ps at the slow corner before repair. Most of it came from the macro clock taps below, not from the tree builder: 9 of the 32 macro clock gates had been tapped from the delay chain in front of the ungated registers' tree, whose load (49 fF and 90 ps of slew) made all 1,083 ungated registers 110 ps late. Each gate now hangs on its tap through a buffer placed at the tap's driver, so a tree net carries one buffer input rather than the wire to the gate. On the placed database of run base-08a this gives -37.5/+37.6 ps at the slow corner and -21.5/+21.8 ps at the fast corner, with port registers at most 37.6 ps from the mean.
 
-Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps. Once routed (run base-10), 1,401 of the 1,449 leaves read within 10% of that estimate and 1,441 within 50%. The worst six, read-port leaves in the band above the macros, were routed around its congestion (one spans 29 um of registers and got 92 um of wire) and read 58 to 76 ps at SS, up to 2.7 times the estimate. The ECO stage therefore splits every leaf whose clock pins exceed 55 ps at SS on the extracted parasitics again, into runs of 12 um. At 0.88 times the SS slew, which is what the worst leaf showed at TT, 55 ps leaves about 12 ps under the 60 ps limit for the new nets' routes (run base-10e).
+Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps. Once routed (run base-10), 1,401 of the 1,449 leaves read within 10% of that estimate and 1,441 within 50%. The worst six, read-port leaves in the band above the macros, were routed around its congestion (one spans 29 um of registers and got 92 um of wire) and read 58 to 76 ps at SS, up to 2.7 times the estimate. The ECO stage therefore splits every leaf whose clock pins exceed 55 ps at SS on the extracted parasitics again, into runs of 12 um. At 0.88 times the SS slew, which is what the worst leaf showed at TT, 55 ps leaves about 12 ps under the 60 ps limit for the new nets' routes (run base-10e). The split leaves and their parent nets are then estimated again before the ECO's timing repair, because the timer would otherwise keep their extracted wires. On run base-12 a split leaf's parent kept a routed detour of 24.6 fF, the repair saw that launch clock 21 ps late, and a scan link missed hold by 10.5 ps once the net was routed again.
 
 Last, every register clock gate whose group lies more than 25 ps from the mean of all registers is moved: a late gate to the tree net above it whose arrival brings its group nearest the mean, an early gate behind delay buffers of about 22 ps each, for up to four rounds. The gates of the macros are left where their taps put them. The move is judged from the driver's arrival and the wire, without the load that the gate adds, which also slows every gate below the net it joins. Each round is therefore checked on the next one's arrivals: a round that leaves the worst gate later than before is undone whole, and the later rounds move at most one gate onto a net, while a single moved gate that came no nearer the mean goes back and stays. On base-09's tree this moved 31 of the 162 gates, added 9 delay buffers, and took the window at the slow corner from -41.6/+53.1 ps to -32.8/+24.1 ps (port registers within 31.7 ps of the mean), at a cost of 20 ps of setup before repair. In the reduced revision (run reduced-04) a round that piled thirteen gates onto one delay net was undone, and the window at the slow corner is still -28.3/+52.6 ps on the placement estimate.
 
@@ -200,7 +200,7 @@ Each reset is sampled by a two-flop synchronizer in its own domain and used as a
 Test
 ----
 
-Full scan: every flip-flop but the synchronizers' first stages is a scan flip-flop. Synthesis maps flip-flops to DFFHQN, and a script on the database swaps them to SDFH and stitches 16 chains by location. A chain stays within one clock domain, so no lockup latch is needed. The flow runs one SDC with ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair. Sign-off's ``func`` and ``shift`` modes hold both at 0 and at 1, and in ``shift`` both clocks run at 10 ns.
+Full scan: every flip-flop but the synchronizers' first stages is a scan flip-flop. Synthesis maps flip-flops to DFFHQN, and a script on the database swaps them to SDFH and stitches 16 chains by location. The reduced revision keeps these chains and their list, since it is built from the base's stitched netlist. A chain stays within one clock domain, so no lockup latch is needed. The flow runs one SDC with ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair. Sign-off's ``func`` and ``shift`` modes hold both at 0 and at 1, and in ``shift`` both clocks run at 10 ns.
 
 The scan shift simulation (``make scan-shift``) runs the netlist with the platform's cell models in Icarus, shifts a seeded pattern 100 cycles beyond the longest chain through all 16 chains at 10 ns, and fails on any wrong or unknown bit at ``scan_out``. Every SDFH stage inverts, so a chain of odd length returns its pattern inverted, and this parity is checked against the netlist before the run.
 

@@ -96,3 +96,13 @@ Sign-off had passed lock, placement, size, structure, design, lvs, equiv, grid, 
    fail hold/func/FF: -0.010491 ns (at least 0), u_port0.g_port[0].port_q[93]$_DFF_P_/QN to u_port0.g_port[3].port_q[93]$_DFF_P_/SI; 2 of 22145 endpoints miss
 
 The setup miss is the path that the RTL of commit 277758f removes. The hold misses (also -7.2 ps at TT, and the same in shift) are one scan link between read-port registers, which the ECO stage's repair left at +3 ps on its estimate. The remaining checks (mutants, clocks, the constraint checks) had not finished when the session ended.
+
+Cause of the scan-link hold miss
+--------------------------------
+
+The link was read again on the route stage's database (before the ECO) and on the final one, each with its own extraction, at FF. The capture side is the same in both; the launch clock came 21.5 ps earlier after the ECO::
+
+   before ECO  clkbuf_2_2_0_u_port0.g_port[0].port_clk  24.6 fF   clkbuf_4_11__f  44.7 ps   slack +11.9 ps
+   after ECO   clkbuf_2_2_0_u_port0.g_port[0].port_clk  14.3 fF   clkbuf_4_11__f  23.9 ps   slack -10.5 ps
+
+The ECO split the sibling leaf ``clknet_4_10__leaf_u_port0.g_port[0].port_clk`` (95.2 ps) with two buffers on this parent net. The split edits the database directly, and a probe that repeated it on the route stage's database showed that the timer kept the parent's extracted detour (24.6 fF) through the split and through ``repair_design``, so the hold repair timed the launch 21 ps late. Estimating the split nets again (``est::estimate_parasitic_net``, then ``sta::delays_invalid``) gave 12.5 fF and a slack of -12.3 ps, within 2 ps of the routed result. The ECO stage now does this after its first ``repair_design`` (commit d97c7c3).

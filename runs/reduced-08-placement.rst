@@ -10,3 +10,10 @@ Global placement took 340 s, and the hook after it then stopped::
    [ERROR FLW-0937] port_buffer_scan_in_12 drives 2 pins, not one SI
 
 The hook after global placement runs the scan stitch in both revisions, so every reduced run so far (reduced-01 to reduced-07) has ordered and stitched its chains again by its own placement. The requirements build the reduced revision from the base's scan-inserted netlist with no new stitching, so this is a fault of the flow, not of this netlist alone: in the reduced revision the hook must keep the base's chains and take the base's chain list, and the port buffers are then only moved to their pins. The fix changes the placement hook, which every stage group of the base depends on as well, so it waits until run base-13 has finished its stages. Why the stitch fails on this netlist and not on base-09's was not looked into.
+
+Fix
+---
+
+In the reduced revision the hook now copies the base's chain list (from the base's hand-off folder, beside the scan netlist) and does not stitch; the port buffers are moved to their pins as before (commits 01e178e and a5a8c17). The first try read the netlist setting, which the placement stage erases, and stopped at once. Run reduced-09 then placed the netlist with its chains kept::
+
+   [INFO FLW-0942] scan chains of the base netlist kept, list from /work/rel/r14/build/base/out/lompoc_kc.scan_chains.txt
