@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 4
 export TMPDIR ?= /tmp
 
 include flow/flow.mk
+include flow/checks.mk
 include $(wildcard protocol/model.mk)
 
 .PHONY: help lint bench function four-state ci signoff signoff-run
@@ -53,9 +54,9 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_NICKNAME)
 
 # SCAN SHIFT
-SCAN_NETLIST ?= build/base/out/lompoc_kc.v
-SCAN_CHAINS_LIST ?= build/base/out/lompoc_kc.scan_chains.txt
-SCAN_SHIFT_OUT ?= build/scan-shift
+SCAN_NETLIST ?= $(FLOW_BUILD)/out/$(FLOW_NICKNAME).v
+SCAN_CHAINS_LIST ?= $(FLOW_BUILD)/out/$(FLOW_NICKNAME).scan_chains.txt
+SCAN_SHIFT_OUT ?= $(FLOW_BUILD)/scan-shift
 
 .PHONY: scan-shift
 scan-shift:
