@@ -29,4 +29,7 @@ With the search register alone the netlist starts at 43.09% (8,138.6 um2 of cell
 Checks
 ------
 
-On the kept change lint, the four-state simulation and sign-off's lock, design and bench items passed. Mutants and coverage run in CI. ``scripts/gate_enable_equiv.sh`` was not run on this change; equivalence to the RTL and gate-level simulation run in the next ``make signoff``.
+On the kept change lint, the four-state simulation and sign-off's lock, design and bench items passed. Mutants and coverage run in CI. Equivalence to the RTL and gate-level simulation run in the next ``make signoff``. ``scripts/gate_enable_equiv.sh`` was run afterwards with the RTL before the change (20a9381) as reference: with ``scan_en`` low the lock table of the kept change is equivalent, register by register, to the reference with every gate opened only on its exact write::
+
+   Of those cells 2938 are proven and 0 are unproven.
+   PASS: proven in 639 s
