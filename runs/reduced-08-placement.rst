@@ -14,6 +14,6 @@ The hook after global placement runs the scan stitch in both revisions, so every
 Fix
 ---
 
-In the reduced revision the hook now copies the base's chain list (from the base's hand-off folder, beside the scan netlist) and does not stitch; the port buffers are moved to their pins as before (commits 01e178e and a5a8c17). The first try read the netlist setting, which the placement stage erases, and stopped at once. Run reduced-09 then placed the netlist with its chains kept::
+In the reduced revision the hook now copies the base's chain list (from the base's hand-off folder, beside the scan netlist) and does not stitch; the port buffers are moved to their pins as before (commits 4fd60f0 and 1eeb156). The first try read the netlist setting, which the placement stage erases, and stopped at once. Run reduced-09 then placed the netlist with its chains kept::
 
    [INFO FLW-0942] scan chains of the base netlist kept, list from /work/rel/r14/build/base/out/lompoc_kc.scan_chains.txt
