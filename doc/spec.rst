@@ -172,7 +172,7 @@ Clock tree
 
 The flow's tree builder makes one tree for each clock. It puts the clock pins of the 162 register clock gates on a tree of their own, builds a separate tree behind each gate, and puts the 1,083 ungated registers on a third tree that shares only the clock port with the others. Its latency balancer then adds delay buffers until the gated registers and the mean of the ungated ones meet, so the ungated registers' tree starts behind a chain of delay buffers. After the tree is built, the SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the mean register arrival, and setup and hold are repaired at both corners from there.
 
-Every register of a clock must lie within 40 ps of that clock's mean arrival at both corners. Sign-off allows registers on port paths 50 ps from the mean (5% of the period), and the 10 ps between the two covers the change from the placement estimate of the clock wires to their extracted values. The same window bounds the skew that setup and hold repair must absorb between gated groups. ``make check-clocks`` reads every register clock pin at the slow and the fast corner and fails outside the window.
+Every register of a clock must lie within 40 ps of that clock's mean arrival at both corners. Sign-off allows registers on port paths 50 ps from the mean (5% of the period), and the 10 ps between the two covers the change from the placement estimate of the clock wires to their extracted values. The same window bounds the skew that setup and hold repair must absorb between gated groups. ``make check-clocks`` reads every register clock pin at the slow and the fast corner and fails outside the window. The ECO stage holds the routed tree to it as well. On the extracted parasitics it splits every leaf with a register more than 35 ps after its clock's mean, and puts a copy of the leaf buffer in front of every leaf with a register more than 35 ps before the mean, unless that would take the leaf's latest register past 35 ps. On base-12's routed database this took core_clk from -42.5/+82.1 ps to -38.4/+30.3 ps on the estimate, before the repair and the new route.
 
 In run base-07 the window was -68/+82 ps at the slow corner before repair. Most of it came from the macro clock taps below, not from the tree builder: 9 of the 32 macro clock gates had been tapped from the delay chain in front of the ungated registers' tree, whose load (49 fF and 90 ps of slew) made all 1,083 ungated registers 110 ps late. Each gate now hangs on its tap through a buffer placed at the tap's driver, so a tree net carries one buffer input rather than the wire to the gate. On the placed database of run base-08a this gives -37.5/+37.6 ps at the slow corner and -21.5/+21.8 ps at the fast corner, with port registers at most 37.6 ps from the mean.
 
