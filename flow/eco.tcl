@@ -450,7 +450,7 @@ utl::info FLW 952 "eco: $moving cells placed, [llength $locked] kept in place, $
 # pins of flops that the repair had not touched (DRT-1231, no access point).
 set router_markers 0
 if {$moving || $changed} {
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    end_incremental_route $::env(REPORTS_DIR)/congestion_eco.rpt
     set removed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {

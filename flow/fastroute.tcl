@@ -11,3 +11,29 @@ set_global_routing_layer_adjustment M4 0.45
 set_global_routing_layer_adjustment M5-M7 $::env(GRT_UPPER_ADJUSTMENT)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# INCREMENTAL ROUTES
+# After hold repair the west inputs' hold buffers sit beside their port
+# buffers at the west edge. In run reduced-09 the incremental route then
+# kept one track of overflow in six gcells there through its 50 congestion
+# iterations (almost 2 h) and stopped (GRT-0232). A handful of such gcells
+# is left to the detailed router, so the incremental route allows
+# congestion after 10 iterations, counts what is left and fails above 20.
+proc end_incremental_route {report} {
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $report
+    set count 0
+    if {[file exists $report]} {
+        set fh [open $report]
+        while {[gets $fh line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $fh
+    }
+    utl::info FLW 948 "incremental global route: $count gcells left over capacity ($report)"
+    if {$count > 20} {
+        utl::error FLW 949 "incremental global route left $count gcells over capacity, more than 20"
+    }
+}

@@ -23,7 +23,7 @@ set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN_PS)
 source $::env(FLOW_DIR)/hold_repair.tcl
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+end_incremental_route $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # SECOND ROUND
 # Legalization and the nets routed again took back about 20 ps of setup
@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
 source $::env(FLOW_DIR)/hold_repair.tcl
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+end_incremental_route $::env(REPORTS_DIR)/congestion_post_repair.rpt
 source $::env(FLOW_DIR)/global_connect.tcl
 
 # The guides were written before this hook, so they are written again with
