@@ -1,0 +1,30 @@
+Reduced revision: base chains kept, global route stopped on congestion at the west edge
+=======================================================================================
+
+Run ``reduced-09`` is ``make place``, ``cts`` and ``grt`` with ``REVISION=reduced`` (four threads) on the flow of commit 1eeb156 and later, from the scan netlist of run base-13's placed database (RTL 277758f). It is the first reduced run that keeps the base's scan chains (runs/reduced-08-placement.rst)::
+
+   [INFO FLW-0911] cells 8138.6 um2, macros 4494.3 um2, core 242.352 x 108.000 um (56 steps), start 48.27%, strip 6 steps (12.96 um) for 48.27%
+   [INFO FLW-0942] scan chains of the base netlist kept, list from /work/rel/r14/build/base/out/lompoc_kc.scan_chains.txt
+
+The floorplan check passed on the placed database with the base's chain list (10,331 flops on 16 chains), which it follows through the repair buffers.
+
+ORFS never writes its canonical RTLIL file when it starts from a given netlist, so the tree stage ran synthesis, floorplan and placement again before the tree. The flow now leaves an empty one in the reduced revision after synthesis (commit 9609ee3), and this run's results were dated to match by hand before the global-route stage.
+
+Tree and global route
+---------------------
+
+The balance step moved 39 gates and added 37 delay buffers (core_clk mean 434.9 ps). Setup after the tree was repaired with 249 endpoints, and hold went from -67.5 ps (2,602 endpoints) to 0.0 ps in one round.
+
+Global routing had no overflow (M2 65.5%, M4 61.6%, M5 34.3%, M6 54.5%, M7 8.5%). Setup went from -69.0 ps (1,156 endpoints, a header-slot gate enable) to its 15 ps margin, and hold from -44.3 ps (3,229 endpoints) to -5.4 ps and then +0.2 ps in the second round::
+
+   final |       0 |     184 |        8 |      0 |     4 |    +0.0% |   15.066 |     -883.8 |        0.0 |      0 | u_refill.u_response_fifo.g_word\[4\].u_gate.u_icg/ENA
+   [INFO FLW-0940] hold repair round 1: worst hold -44.3 -> -5.4 ps
+   [INFO FLW-0940] hold repair round 2: worst hold -5.4 -> 0.2 ps
+
+Reduced-07, whose chains had been stitched again by its own placement, stopped at -75.7 ps in the same repair on a slot-map scan input.
+
+The incremental route after the repair then worked for almost two hours and stopped::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Its congestion report names six gcells with one track of horizontal overflow each, all at x = 6.84 um and y = 2.3 to 13.1 um, the south end of the west pin group. The nets through them are west inputs (``seq1_bundle_data``), scan ports and hold buffers: the port buffers stand at their pins since commit 15b4a12, the west inputs' hold buffers gather beside them, and in the reduced revision the pin group ends 8 um above the south edge, so the wires cannot spread south. The incremental route ran its 50 congestion iterations on these six gcells. Commit bb3dd5b lets the incremental routes end with congestion after 10 iterations, counts the gcells left over capacity, and fails above 20; the detailed router takes the rest. Run reduced-10 is the global-route stage again on this tree with that change.
