@@ -52,3 +52,7 @@ base-12,15d09a1,detailed route (flow SDC on extraction),-2.2,n/a,-4.3,-13.9,0,0,
 base-12,15d09a1,ECO repair on its extraction,+7.0,n/a,0.0,+3.0,n/a,n/a,n/a,43.23,n/a
 reduced-08,a82cc6b,placement (stopped in the scan stitch: FLW-0937),n/a,n/a,n/a,n/a,n/a,n/a,n/a,48.27,n/a
 base-12,15d09a1,ECO reroute,n/a,n/a,n/a,n/a,n/a,0,n/a,43.23,n/a
+base-13,a82cc6b,clock tree,+1.1,n/a,0.0,0.0,n/a,n/a,n/a,43.09,n/a
+base-13,d97c7c3,global route (stopped: GRT-0232 with 42 gcells over capacity after hold repair),+15.0,n/a,0.0,+4.0,42 gcells,n/a,n/a,43.09,n/a
+reduced-09,1eeb156,clock tree,n/a,n/a,n/a,0.0,n/a,n/a,n/a,48.27,n/a
+reduced-09,9609ee3,global route (stopped: GRT-0232 with 6 gcells over capacity after hold repair),+15.1,n/a,0.0,+0.2,6 gcells,n/a,n/a,48.27,n/a
