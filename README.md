@@ -4,7 +4,9 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-10](runs/base-10-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The latest sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). The ECO stage now routes the whole core again after its repair and upsizes drivers that `repair_design` leaves too slow; on base-11's database it cleared every setup, hold and slew miss on its own parasitics, but its route was killed for memory when a second router started (runs/base-11e-eco.rst). Run base-12 (`make signoff` of commit 15d09a1, with the ECO stage's repair and second route, both routes at zero markers) reached sign-off: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass, slack misses on three endpoints (setup -7.6 ps at SS on one, hold -10.5 ps at FF on a scan link) and the clock window by 1.5 ps, and the rest had not finished when the session ended (runs/base-12-routed.rst). It had ended global route with one miss, -20.4 ps on the enable of a search-register clock gate fed from a west input; its buffer sat 57 um from the pin, and the gate is clocked 165 ps ahead of the registers that the budget counts from. Commit 15b4a12 puts every port buffer at its pin and commit 277758f takes the clause interface off that gate's enable (runs/rtl-gate-enables.rst). `make signoff` now keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. The reduced revision's global-route hold repair stops at -75.7 ps on slot-map scan inputs (runs/reduced-07-global-route.rst). See "Closed and open" below.
+**Status: not signed off; release 1.0 not made.** The latest complete sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-12 (`make signoff` of commit 15d09a1, both routes at zero markers) got further: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass in its sign-off, and slack misses on three endpoints (setup -7.6 ps at SS on a gate enable that RTL 277758f removes, hold -10.5 ps at FF on one scan link) with the clock window over by 1.5 ps; mutants, clocks and the constraint checks had not finished (runs/base-12-routed.rst). The scan link's miss came from the ECO stage itself, whose timer kept the extracted wire of a split clock leaf's parent, and the stage now estimates those nets again; it also splits or delays the leaves that lie outside the clock window (-42.5/+82.1 ps on base-12's routed database, -38.4/+30.3 ps on the ECO's estimate). Neither change has been through a routed run yet.
+
+Run base-13 (RTL 277758f, port buffers at their pins) stopped in its global-route stage: after hold repair the incremental route held 42 gcells at the west edge one or two tracks over capacity through 50 iterations and gave up (runs/base-13-global-route.rst). The reduced revision now keeps the base's scan chains, as the requirements ask, and its hold repair at global route reached +0.2 ps (reduced-07, with its chains stitched again, stopped at -75.7 ps), but its incremental route stopped the same way on six gcells (runs/reduced-09-global-route.rst). The incremental routes now leave such gcells to the detailed router, up to 100 of them. Run base-14, a `make signoff` from an empty build at commit 01b8bcb, and run reduced-10, the reduced revision's global-route stage again, were running when this was written. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
 
 ## Targets and results
 
@@ -75,16 +77,17 @@ Closed:
 - the clock tree's macro taps behind buffers, leaf nets split to 40 ps on the placement estimate, and the clock-gate balance step, which now undoes a round that made the worst gate later and moves a register hung above its branch's leaves down to them (base-09's tree: core_clk -32.8/+24.1 ps, fabric_clk -10.1/+11.1 ps, tree stage only);
 - the four-state check, the scan shift simulation through all 16 chains; start utilization, SLVT share and the floorplan check on base-10's final layout;
 - equivalence, gate-level simulation, structure, crossings, power and IR drop (1.98% VDD, 2.27% VSS) on base-10's renamed netlist;
-- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`);
+- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes);
+- the gate-enable equivalence proof on RTL 277758f against the RTL before the change (2,938 points, runs/rtl-gate-enables.rst);
 - hand-off views at SS, TT and FF with per-mode SDC and pin table, and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- one sign-off run on one database from `make signoff`. A whole run with the ECO stage routing the core again takes about eight hours at twelve threads (base-12: synthesis and placement 18 min, tree 16 min, global route 76 min, each detailed route about 2 h), longer than a working session; stage reuse lets it go on in the next session, but the release run starts from an empty build, so the first route must come out clean enough for the ECO stage to keep it, or the stage's route must get shorter;
+- one sign-off run on one database from `make signoff`. A whole run with the ECO stage routing the core again takes about eight hours at twelve threads (base-12: synthesis and placement 18 min, tree 16 min, global route 76 min, each detailed route about 2 h; base-13's global-route stage ran 3 h 16 min before it stopped, most of it in hold repair and the incremental route), longer than a working session; stage reuse lets it go on in the next session, but the release run starts from an empty build, so the first route must come out clean enough for the ECO stage to keep it, or the stage's route must get shorter;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
 - setup: the clause-interface paths into the clause queues' clock-gate enables. The search register's gate no longer takes the interface (commit 277758f, not yet run through the flow); the header slots' gates still do, with 11 to 20 ps left at global route in base-12 and over 15 ps on its extraction, after a 10.2 ps miss in base-10's sign-off; changing them too would start the netlist at 44.46%;
-- hold at FF on the west clause inputs (base-11: -30.1 ps, with the budgets' reference register chosen before the balance step; read after it since commit 793def4), and the reset pins' hold in shift mode (base-10: -34.8 ps), both repaired by the ECO stage on its own parasitics in base-11e, not yet on a routed result;
-- data slew over 320 ps at SS (113 pins in base-10, 106 in base-11) and clock-pin slew over 60 ps at TT on read-port leaves that routing detours around the band; the ECO stage's slew repair, driver upsizing and leaf split cleared them on base-11e's own parasitics, not yet on a routed result; the project's clock window on the final layout (base-10: core_clk -38.4/+77.9 ps at SS);
-- the reduced revision's placement hook stitches the scan chains again by its own placement (every reduced run so far), while the revision must keep the base's chains; on base-13's netlist the stitch stops with FLW-0937 (runs/reduced-08-placement.rst);
-- the reduced revision: global route with no overflow and setup repaired to +15.0 ps, but hold repair stuck at -75.7 ps on engine 0's slot-map scan inputs, about 120 ps worse than on the tree's placement estimate (reduced-07); detailed routing, equivalence to the base and sign-off have not been run; release 1.0;
+- hold: base-12's sign-off missed by 10.5 ps at FF on one read-port scan link, which the ECO stage had left at +3 ps on a stale wire of a split clock leaf's parent (fixed in the stage by commit d97c7c3, not yet through a routed run);
+- the project's clock window on the final layout: base-12 read core_clk -40.5/+41.5 ps at SS (limit 40 ps); the ECO stage's window leaves (commit ca78d2e) have not been through a routed run;
+- congestion at the west edge after hold repair: the west inputs' hold buffers gather beside their port buffers, and the incremental global routes of base-13 and reduced-09 stopped on 42 and 6 gcells one or two tracks over capacity; these gcells are now left to the detailed router, which has not yet been seen to clear them;
+- the reduced revision: global route with no overflow, setup repaired to +15.1 ps and hold to +0.2 ps on the base's chains (reduced-09), then the incremental route as above; detailed routing, equivalence to the base, the pin check on final layouts and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
