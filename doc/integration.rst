@@ -3,7 +3,7 @@ Lompoc-KC integration notes
 
 Lompoc-KC is a flat ASAP7 hard block with two clocks, two resets, full scan and one supply pair. The sequencer ports lie on the west edge, the operand outputs on the north edge and the AXI4 read port on the south edge. The east edge has no pins. The block comes in two revisions of one netlist. The reduced revision is the base revision with a strip taken off its south part. These notes give what the top level needs to place, connect, time and test the block. The behaviour at the ports is given in the interface specification (Lompoc-KC interface).
 
-Unless another run is named, a figure comes from run base-07, the first routed base revision (frozen RTL at commit 9ac6792), and from the sign-off run on it (Routed pass of the base revision with the spread placement, section Final stage and sign-off run). Run base-10 routed the changed floorplan (macro rows 13 steps below the north edge) on the RTL of commit ce04f69, the first of two changes made after the freeze (Lompoc-KC specification, section RTL freeze), with no router marker, and its sign-off is recorded in Base revision: whole sign-off run on the reworked flow. Its views were written from its final database after the ECO stage renamed 41 nets. Where the new floorplan changes a figure below, the change is noted. The other figures have not yet been taken again from base-10, and they replace those of base-07 once the base is signed off. The reduced revision has its clock tree (run reduced-04) and its global route (run reduced-07, stopped in hold repair), but its routing and sign-off have not been run.
+Unless another run is named, a figure comes from run base-07, the first routed base revision (frozen RTL at commit 9ac6792), and from the sign-off run on it (Routed pass of the base revision with the spread placement, section Final stage and sign-off run). Run base-10 routed the changed floorplan (macro rows 13 steps below the north edge) on the RTL of commit ce04f69, the first of two changes made after the freeze (Lompoc-KC specification, section RTL freeze), with no router marker, and its sign-off is recorded in Base revision: whole sign-off run on the reworked flow. Its views were written from its final database after the ECO stage renamed 41 nets. Where the new floorplan changes a figure below, the change is noted. The other figures have not yet been taken again from base-10, and they replace those of base-07 once the base is signed off. The reduced revision has its placement on the base's chains, its clock tree and a global route that stopped in its last incremental step (run reduced-09), but its routing and sign-off have not been run.
 
 Hand-off views
 --------------
@@ -265,7 +265,7 @@ The reduced revision is built from the stitched netlist of the base. The placeme
 - The M8 supply straps follow the core height, with 10 in the reduced revision against 12 in the base.
 - The pin check (``make pin-check``) compares the two layouts pin by pin and fails on a moved, missing or reordered pin. It passed on the placed databases of runs reduced-03 and base-09 with 1,677 signal pins (394 west, 962 north, 321 south) and both supply pins matching. The final layouts have not been compared, since the reduced revision has not been routed.
 
-The two revisions share the SDC, the port budgets and the pin order. The chains are stitched again on the placement of each revision. Chain lengths, timing, drop and power of the reduced revision will come from its own run.
+The two revisions share the SDC, the port budgets and the pin order. The reduced revision keeps the base's chains, chain list and chain lengths, since it is built from the base's stitched netlist. Timing, drop and power of the reduced revision will come from its own run.
 
 Estimates
 ---------
