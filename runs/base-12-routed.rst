@@ -106,3 +106,17 @@ The link was read again on the route stage's database (before the ECO) and on th
    after ECO   clkbuf_2_2_0_u_port0.g_port[0].port_clk  14.3 fF   clkbuf_4_11__f  23.9 ps   slack -10.5 ps
 
 The ECO split the sibling leaf ``clknet_4_10__leaf_u_port0.g_port[0].port_clk`` (95.2 ps) with two buffers on this parent net. The split edits the database directly, and a probe that repeated it on the route stage's database showed that the timer kept the parent's extracted detour (24.6 fF) through the split and through ``repair_design``, so the hold repair timed the launch 21 ps late. Estimating the split nets again (``est::estimate_parasitic_net``, then ``sta::delays_invalid``) gave 12.5 fF and a slack of -12.3 ps, within 2 ps of the routed result. The ECO stage now does this after its first ``repair_design`` (commit d97c7c3).
+
+ECO stage of commit ca78d2e on the route stage's database
+---------------------------------------------------------
+
+The ECO stage's script of commit ca78d2e was run on the route stage's database and extraction up to the end of its repair, without its route, to try the window leaves and the estimate of split clock nets. It selected the five slow leaves as before, 12 late and 25 early leaves, added 46 clock buffers and estimated 77 clock nets again::
+
+   [INFO FLW-0947] eco extracted: core_clk at the slow corner -42.5/+82.1 ps around its mean
+   [INFO FLW-0966] eco: 77 clock nets of split leaves estimated again, worst setup -2.2 ps, hold -13.9 ps
+   [INFO FLW-0947] eco estimated: core_clk at the slow corner -38.4/+30.3 ps around its mean
+   [INFO FLW-0950] eco repaired WC: setup 7.0 ps (TNS 0.0 ps), hold 3.6 ps (TNS 0.0 ps)
+   [INFO FLW-0950] eco repaired BC: setup 233.5 ps (TNS 0.0 ps), hold 3.0 ps (TNS 0.0 ps)
+   [INFO FLW-0947] eco repaired: core_clk at the slow corner -38.4/+30.3 ps around its mean
+
+The repair added 225 hold buffers for 670 endpoints, and the scan link that missed at sign-off read +5.2 ps at FF on the estimate. The window and slack after a new route were not measured, since the route was not run.
