@@ -21,12 +21,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # two tracks over them is still well inside the layers, and those gcells
 # are left to the detailed router. The incremental route allows congestion
 # after 10 iterations, counts the gcells left over, and fails above 100.
+# The router writes its report to the file named in the session's first
+# global route (congestion.rpt in the flow's stage) rather than to the one
+# given here, so every report file written during the call is read.
 proc end_incremental_route {report} {
-    file delete -force $report
+    set candidates [list $report [file join [file dirname $report] congestion.rpt]]
+    set before [dict create]
+    foreach file $candidates {
+        dict set before $file [expr {[file exists $file] ? [file mtime $file] : ""}]
+    }
+    after 1000
     global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $report
     set count 0
-    if {[file exists $report]} {
-        set fh [open $report]
+    set read {}
+    foreach file $candidates {
+        if {![file exists $file] || [file mtime $file] eq [dict get $before $file]} {
+            continue
+        }
+        lappend read $file
+        set fh [open $file]
         while {[gets $fh line] >= 0} {
             if {[string match "violation type:*" $line]} {
                 incr count
@@ -34,7 +47,7 @@ proc end_incremental_route {report} {
         }
         close $fh
     }
-    utl::info FLW 948 "incremental global route: $count gcells left over capacity ($report)"
+    utl::info FLW 948 "incremental global route: $count gcells left over capacity ([expr {[llength $read] ? [join $read {, }] : {no congestion report written}}])"
     if {$count > 100} {
         utl::error FLW 949 "incremental global route left $count gcells over capacity, more than 100"
     }
