@@ -245,7 +245,7 @@ if {![grt::have_routes]} {
     error "eco: $::env(ECO_INPUT_ODB) holds no route guides"
 }
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 utl::info FLW 961 [format "eco: worst setup %.1f ps, hold %.1f ps once the estimate is set for changed nets" \
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -15,15 +15,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # INCREMENTAL ROUTES
 # After hold repair the west inputs' hold buffers sit beside their port
 # buffers at the west edge. There the incremental routes of runs reduced-09
-# and base-13 kept one or two tracks of overflow in 6 and 42 gcells through
-# their 50 congestion iterations (about 2 h) and stopped (GRT-0232). The
-# capacities above hold M2 to M4 at half their tracks or less, so one or
-# two tracks over them is still well inside the layers, and those gcells
-# are left to the detailed router. The incremental route allows congestion
-# after 10 iterations, counts the gcells left over, and fails above 100.
-# The router writes its report to the file named in the session's first
-# global route (congestion.rpt in the flow's stage) rather than to the one
-# given here, so every report file written during the call is read.
+# and base-13 kept one or two tracks of overflow in 6 and 42 gcells after
+# their congestion iterations (about 2 h) and stopped (GRT-0232). The
+# capacities above hold M2 to M4 at half their tracks or less, so a few
+# tracks over them is still inside the layers, and those gcells are left
+# to the detailed router: every incremental route allows congestion, since
+# a route started without it stops at the next update of a congested
+# design (reduced-10, in the second repair round). The incremental route
+# keeps the iterations and report file of the session's first route, so
+# every report written during the call is read. It fails above 100 gcells
+# over capacity.
 proc end_incremental_route {report} {
     set candidates [list $report [file join [file dirname $report] congestion.rpt]]
     set before [dict create]
@@ -31,7 +32,7 @@ proc end_incremental_route {report} {
         dict set before $file [expr {[file exists $file] ? [file mtime $file] : ""}]
     }
     after 1000
-    global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
     set count 0
     set read {}
     foreach file $candidates {

@@ -4,7 +4,7 @@
 # -4.9 ns). Slew and load come first: in base-07 a select net that
 # placement had buffered reached 511 ps once routed.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Routed select and operand nets came out up to 21% slower than their
 # global-route estimate (base-10: 388 ps on 113 pins at sign-off, limit
@@ -30,7 +30,7 @@ end_incremental_route $::env(REPORTS_DIR)/congestion_post_repair.rpt
 # (base-10: +15.5 ps after the repair, -6.0 ps at the stage end), so setup
 # and hold are repaired once more on the new global routes.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 \
     -max_iterations $::env(GRT_SECOND_ITERATIONS) -verbose
 source $::env(FLOW_DIR)/hold_repair.tcl
