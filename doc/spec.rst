@@ -261,4 +261,4 @@ Placed and globally routed at 13 steps (runs base-08a to base-08d), the busiest 
 
 The macro row moves 3 steps south, so the part south of the row (below its halo) shrinks from 64.7 um to 58.2 um in the base revision and to 45.2 um in the reduced one. Its 5,700 um2 of logic then fills 40% of it in the base revision and 52% in the reduced one, which is the densest part of that revision and is what its placement density is set for. The west pins move south with the row and still end 6.9 um above the strip. Both revisions keep the row 13 steps below the north edge, so every north and west pin and every macro keeps its place counted from the north-west corner.
 
-Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow.
+Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow. The hold buffers of the west inputs, which the global-route stage adds beside their port buffers at the west edge, leave a few gcells there one to five tracks over these reduced capacities (42 in base-13, 81 in reduced-10 after the first repair round). That is still inside the layers' tracks, so the incremental routes allow it and leave those gcells to the detailed router, and the stage fails above 100 of them.

@@ -28,3 +28,18 @@ The incremental route after the repair then worked for almost two hours and stop
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Its congestion report names six gcells with one track of horizontal overflow each, all at x = 6.84 um and y = 2.3 to 13.1 um, the south end of the west pin group. The nets through them are west inputs (``seq1_bundle_data``), scan ports and hold buffers: the port buffers stand at their pins since commit 15b4a12, the west inputs' hold buffers gather beside them, and in the reduced revision the pin group ends 8 um above the south edge, so the wires cannot spread south. The incremental route ran its 50 congestion iterations on these six gcells. Commit bb3dd5b lets the incremental routes end with congestion after 10 iterations, counts the gcells left over capacity, and fails above 20; the detailed router takes the rest. Run reduced-10 is the global-route stage again on this tree with that change.
+
+Run reduced-10
+--------------
+
+Run ``reduced-10`` is the global-route stage of commit bb3dd5b on reduced-09's tree, with the incremental routes allowing congestion. Its repair repeated reduced-09's figures. The first incremental route ended with a warning instead of an error::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO FLW-0948] incremental global route: 0 gcells left over capacity (.../congestion_post_repair.rpt)
+
+The count was wrong: the router writes to the report file of the session's first route (``congestion.rpt``), which listed 81 gcells over capacity (61 by one track, 17 by two, 2 by three, 1 by five), again at the west edge from y = 0 to 15 um. The second repair round then read setup at -205.9 ps on the front end's skid-register gate enable, the path from the west bundle inputs through those gcells, and stopped in its first update::
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -205.859 |    -2521.3 |    -4463.9 |    306 | u_front1.u_skid_gate.u_icg/ENA
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Every ``global_route`` call sets the router's congestion flag anew, so the second round's ``-start_incremental`` without ``-allow_congestion`` made the next update of the congested routes an error. Since commit 682b695 the count reads every report written during the call, and since commit 6914bb0 every incremental route in the stage and in the ECO stage allows congestion. The setup figure of -205.9 ps rests on routes that detour around those gcells; it is not a figure of the detailed route. Run reduced-11 is the stage again at 6914bb0.

@@ -56,3 +56,4 @@ base-13,a82cc6b,clock tree,+1.1,n/a,0.0,0.0,n/a,n/a,n/a,43.09,n/a
 base-13,d97c7c3,global route (stopped: GRT-0232 with 42 gcells over capacity after hold repair),+15.0,n/a,0.0,+4.0,42 gcells,n/a,n/a,43.09,n/a
 reduced-09,1eeb156,clock tree,n/a,n/a,n/a,0.0,n/a,n/a,n/a,48.27,n/a
 reduced-09,9609ee3,global route (stopped: GRT-0232 with 6 gcells over capacity after hold repair),+15.1,n/a,0.0,+0.2,6 gcells,n/a,n/a,48.27,n/a
+reduced-10,bb3dd5b,global route (stopped: GRT-0232 in the second repair round; 81 gcells over capacity after the first),+15.1,n/a,0.0,+0.2,81 gcells,n/a,n/a,48.27,n/a
