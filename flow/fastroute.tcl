@@ -17,7 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # buffers at the west edge. There the incremental routes of runs reduced-09
 # and base-13 kept one or two tracks of overflow in 6 and 42 gcells after
 # their congestion iterations (about 2 h) and stopped (GRT-0232). The
-# capacities above hold M2 to M4 at half their tracks or less, so a few
+# capacities above keep half of M2 and 55% of M3 and M4, so a few
 # tracks over them is still inside the layers, and those gcells are left
 # to the detailed router: every incremental route allows congestion, since
 # a route started without it stops at the next update of a congested

@@ -20,6 +20,6 @@ The incremental route after the repair then ran for about 1 h 30 min and stopped
 
 Its report lists 42 gcells with horizontal overflow, 33 of one track and 9 of two, all at x = 5 to 10 um and y = 21 to 39 um, in the west pin group. The nets through them are west inputs, scan ports, hold buffers and the header-slot gates' clocks. This is the same cause as in run reduced-09: since commit 15b4a12 the port buffers stand at their pins, and the west inputs' hold buffers gather beside them. Base-12, whose port buffers sat where placement left them, finished the same repair and route.
 
-Fix: every incremental route allows congestion, and the stage fails above 100 gcells over capacity (commits bb3dd5b, 01b8bcb, 682b695 and 6914bb0, runs/reduced-09-global-route.rst). The capacities given to global routing hold M2 at half its tracks and M3 and M4 at 45%, so one or two tracks over them in a gcell is inside the layers. Run base-14 is a ``make signoff`` at commit 6914bb0; its synthesis, placement and tree were built at 01b8bcb, whose stage groups up to the tree are the same, and its global-route stage was running when this record was written.
+Fix: every incremental route allows congestion, and the stage fails above 100 gcells over capacity (commits bb3dd5b, 01b8bcb, 682b695 and 6914bb0, runs/reduced-09-global-route.rst). The capacities given to global routing keep half of M2 and 55% of M3 and M4, so one or two tracks over them in a gcell is inside the layers. Run base-14 is a ``make signoff`` at commit 6914bb0; its synthesis, placement and tree were built at 01b8bcb, whose stage groups up to the tree are the same, and its global-route stage was running when this record was written.
 
 Not checked: whether the detailed router clears those gcells; the hold buffers' count on the west inputs.
