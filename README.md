@@ -6,7 +6,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** The latest complete sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-12 (`make signoff` of commit 15d09a1, both routes at zero markers) got further: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass in its sign-off, and slack misses on three endpoints (setup -7.6 ps at SS on a gate enable that RTL 277758f removes, hold -10.5 ps at FF on one scan link) with the clock window over by 1.5 ps; mutants, clocks and the constraint checks had not finished (runs/base-12-routed.rst). The scan link's miss came from the ECO stage itself, whose timer kept the extracted wire of a split clock leaf's parent, and the stage now estimates those nets again; it also splits or delays the leaves that lie outside the clock window (-42.5/+82.1 ps on base-12's routed database, -38.4/+30.3 ps on the ECO's estimate). Neither change has been through a routed run yet.
 
-Run base-13 (RTL 277758f, port buffers at their pins) stopped in its global-route stage: after hold repair the incremental route held 42 gcells at the west edge one or two tracks over capacity through 50 iterations and gave up (runs/base-13-global-route.rst). The reduced revision now keeps the base's scan chains, as the requirements ask, and its hold repair at global route reached +0.2 ps (reduced-07, with its chains stitched again, stopped at -75.7 ps), but its incremental route stopped the same way on six gcells (runs/reduced-09-global-route.rst). The incremental routes now leave such gcells to the detailed router, up to 100 of them. Run base-14, a `make signoff` from an empty build at commit 01b8bcb, and run reduced-10, the reduced revision's global-route stage again, were running when this was written. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
+Run base-13 (RTL 277758f, port buffers at their pins) stopped in its global-route stage: after hold repair the incremental route held 42 gcells at the west edge one or two tracks over capacity through 50 iterations and gave up (runs/base-13-global-route.rst). The reduced revision now keeps the base's scan chains, as the requirements ask, and its hold repair at global route reached +0.2 ps (reduced-07, with its chains stitched again, stopped at -75.7 ps), but its incremental route stopped the same way on six gcells (runs/reduced-09-global-route.rst). Every incremental route now allows congestion and leaves such gcells to the detailed router, up to 100 of them; reduced-10 showed that a route started without it stops the next repair round (runs/reduced-09-global-route.rst). Run base-14 (`make signoff` at commit 6914bb0, placement and tree from 01b8bcb with the same stage groups) and run reduced-11 (the reduced revision's global-route stage at 6914bb0) were in their global-route stages at the end of this session, so no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
 
 ## Targets and results
 
