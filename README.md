@@ -88,6 +88,6 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - setup: the clause-interface paths into the clause queues' clock-gate enables. The search register's gate no longer takes the interface (commit 277758f, not yet run through the flow); the header slots' gates still do, with 11 to 20 ps left at global route in base-12 and over 15 ps on its extraction, after a 10.2 ps miss in base-10's sign-off; changing them too would start the netlist at 44.46%;
 - hold: base-12's sign-off missed by 10.5 ps at FF on one read-port scan link, which the ECO stage had left at +3 ps on a stale wire of a split clock leaf's parent (fixed in the stage by commit d97c7c3, not yet through a routed run);
 - the project's clock window on the final layout: base-12 read core_clk -40.5/+41.5 ps at SS (limit 40 ps); the ECO stage's window leaves (commit ca78d2e) have not been through a routed run;
-- congestion at the west edge after hold repair: the west inputs' hold buffers gather beside their port buffers, and the incremental global routes of base-13 and reduced-09 stopped on 42 and 6 gcells one or two tracks over capacity; these gcells are now left to the detailed router, which has not yet been seen to clear them;
+- congestion at the west edge after hold repair: the west inputs' hold buffers gather beside their port buffers (after base-14's tree, 1,198 of its 2,249 hold buffers lie within 15 um of the west edge), and the incremental global routes of base-13 and reduced-09 stopped on 42 and 6 gcells one or two tracks over capacity; these gcells are now left to the detailed router, which has not yet been seen to clear them. The inputs need the delay because their capture registers are clocked after the mean arrival that the budgets count from (base-12: the header slots' gates about 19 ps after it), while those gates' enables, taken from the clause handshake, want them late;
 - the reduced revision: global route with no overflow, setup repaired to +15.1 ps and hold to +0.2 ps on the base's chains (reduced-09), then the incremental route as above; detailed routing, equivalence to the base, the pin check on final layouts and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
