@@ -43,3 +43,18 @@ The count was wrong: the router writes to the report file of the session's first
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Every ``global_route`` call sets the router's congestion flag anew, so the second round's ``-start_incremental`` without ``-allow_congestion`` made the next update of the congested routes an error. Since commit 682b695 the count reads every report written during the call, and since commit 6914bb0 every incremental route in the stage and in the ECO stage allows congestion. The setup figure of -205.9 ps rests on routes that detour around those gcells; it is not a figure of the detailed route. Run reduced-11 is the stage again at 6914bb0.
+
+Run reduced-11
+--------------
+
+Run ``reduced-11`` is the global-route stage of commit 6914bb0 on the same tree (1 h 49 min). It went through, but the congestion that it now allows costs setup on the west inputs::
+
+   [INFO FLW-0948] incremental global route: 81 gcells left over capacity (.../congestion.rpt)
+   final |       0 |     175 |       11 |      0 |     8 |    +0.0% | -186.015 |    -1410.6 |   -12841.5 |    117 | u_front1.u_bundle_gate.u_icg/ENA
+   [INFO FLW-0940] hold repair round 1: worst hold -15.6 -> 0.2 ps
+   [INFO FLW-0948] incremental global route: 91 gcells left over capacity (.../congestion.rpt)
+   worst slack max -165.1
+   worst slack min 0.2
+   tns max -11646.5
+
+The misses are the front end's gate enables and registers fed from the west inputs, whose global routes detour around the gcells over capacity at the west edge. Allowing the congestion therefore only moves the problem: the guides that the detailed router follows go round the same gcells. The cause is the number of hold buffers there (1,198 of 2,249 after base-14's tree lie within 15 um of the west edge), which the next change must reduce; the detailed route of this stage was not run.

@@ -57,3 +57,4 @@ base-13,d97c7c3,global route (stopped: GRT-0232 with 42 gcells over capacity aft
 reduced-09,1eeb156,clock tree,n/a,n/a,n/a,0.0,n/a,n/a,n/a,48.27,n/a
 reduced-09,9609ee3,global route (stopped: GRT-0232 with 6 gcells over capacity after hold repair),+15.1,n/a,0.0,+0.2,6 gcells,n/a,n/a,48.27,n/a
 reduced-10,bb3dd5b,global route (stopped: GRT-0232 in the second repair round; 81 gcells over capacity after the first),+15.1,n/a,0.0,+0.2,81 gcells,n/a,n/a,48.27,n/a
+reduced-11,6914bb0,global route,-165.1,n/a,-11646.5,+0.2,91 gcells,n/a,n/a,48.27,n/a
