@@ -1,4 +1,12 @@
 # HOLD REPAIR
+# The platform bars the HB delay cells, and with BUFx2 alone the west inputs
+# took 1,198 of base-14's 2,249 tree-stage hold buffers within 15 um of the
+# pins, where global routing then overflowed. HB4xp67 gives about 30 ps at
+# FF for 1.4 times the area of a BUFx2 (12 ps), so the LVT delay cells are
+# allowed here, for hold repair only.
+set hold_delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_delay_cells
+
 # One call of repair_timing -hold stops at its buffer cap or at an endpoint
 # that it cannot mend (RSZ-0066), with misses left that a further call
 # still reduces. It is called again while the worst hold slack gains at
@@ -16,3 +24,5 @@ for {set round 1} {$round <= $::env(HOLD_REPAIR_ROUNDS)} {incr round} {
     }
     set hold_before $hold_after
 }
+
+set_dont_use $hold_delay_cells
