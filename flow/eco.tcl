@@ -398,6 +398,43 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::info FLW 965 "eco: $upsized slew drivers upsized"
 source $::env(FLOW_DIR)/hold_repair.tcl
+
+# Hold residue
+# repair_timing -hold takes back an insertion that raises its driver's slew
+# by a fifth or lowers a failing worst setup slack, then counts no progress
+# and stops, so a few scan links stay short (base-15 at global route: -24.0
+# ps on one, reduced-12: -21.4 ps on seven). Each endpoint still below the
+# margin gets HB4xp67 cells in front of its own pin, up to four, while its
+# setup slack at SS covers them.
+proc hold_residue {margin_ps} {
+    set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
+    set names {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 10000 -endpoint_path_count 1] {
+        lappend names [get_full_name [$path_end pin]]
+    }
+    set names [lsort -unique $names]
+    set inserted 0
+    set short 0
+    foreach name $names {
+        set pin [get_pins $name]
+        set before [get_property $pin slack_min]
+        set count 0
+        while {[get_property $pin slack_min] < $margin_ps && $count < 4 && [get_property $pin slack_max] >= 100} {
+            incr count
+            set buffer_name "hold_residue_[incr ::hold_residue_index]"
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $buffer_name -net_name ${buffer_name}_net
+        }
+        set after [get_property $pin slack_min]
+        if {$after < $margin_ps} {
+            incr short
+        }
+        incr inserted $count
+        utl::info FLW 904 [format "eco: hold residue at %s, %.1f -> %.1f ps with %d delay cells" $name $before $after $count]
+    }
+    utl::info FLW 905 "eco: hold residue at [llength $names] endpoints, $inserted delay cells, $short still below the margin"
+}
+set ::hold_residue_index 0
+hold_residue $hold_margin
 report_figures repaired
 report_window repaired
 
