@@ -192,7 +192,7 @@ The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typica
 
 This takes the same time from stage 3 (address to the macro) and gives it to stage 4 (macro data to the read-port registers); at global route in run base-05 the macro inputs kept 161 ps of setup slack and the paths from the macros 651 ps, while hold at the macro write-data inputs was still 20 ps short at FF. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
 
-The west inputs need hold delay at the fast corner even where their capture registers sit at the mean. The budget counts an input's minimum delay from the reference register's early clock, while the capture register's clock is read late, and the timer takes no common path out between the two. At FF that costs about 21 ps (the 10% between early and late on a 215 ps tree), and with the 8 ps uncertainty and 6.5 ps of register hold it outweighs the 14 ps of port buffer and wire. The skid, bundle and header-slot registers also lie up to 12 ps after the mean at SS, so on base-14's tree 345 of the 354 west inputs missed hold by up to 63 ps at FF before repair. With BUFx2, the only buffer that the platform allows, the repair put 1,245 of its 2,292 buffers within 15 um of the west pins, and those gcells overflowed after the global-route repair (runs base-13 and reduced-11). The hold repair may therefore use the platform's LVT delay cells, which stay barred for every other step. It takes HB4xp67, about 30 ps at FF for 1.4 times the area of a BUFx2, and on the same tree it added 1,411 cells, 551 of them within 15 um of the pins, at the same worst setup of +2.0 ps.
+The west inputs need hold delay at the fast corner even where their capture registers sit at the mean. The budget counts an input's minimum delay from the reference register's early clock, while the capture register's clock is read late, and the timer takes no common path out between the two. At FF that costs about 21 ps (the 10% between early and late on a 215 ps tree), and with the 8 ps uncertainty and 6.5 ps of register hold it outweighs the 14 ps of port buffer and wire. The skid, bundle and header-slot registers also lie up to 12 ps after the mean at SS, so on base-14's tree 345 of the 354 west inputs missed hold by up to 63 ps at FF before repair. With BUFx2, the only buffer that the platform allows, the repair put 1,245 of its 2,292 buffers within 15 um of the west pins, and those gcells overflowed after the global-route repair (runs base-13 and reduced-11). The hold repair may therefore use the platform's LVT delay cells, which stay barred for every other step. It takes HB4xp67, about 30 ps at FF for 1.4 times the area of a BUFx2, and on the same tree it added 1,411 cells, 551 of them within 15 um of the pins, at the same worst setup of +2.0 ps. The resizer gives up on a few endpoints in each call (base-15: one scan link at -24.0 ps after the global-route stage), so the ECO stage puts HB4xp67 cells in front of every endpoint that is still short of its hold margin, as long as its setup slack is at least 100 ps.
 
 Resets
 ------
@@ -263,4 +263,4 @@ Placed and globally routed at 13 steps (runs base-08a to base-08d), the busiest 
 
 The macro row moves 3 steps south, so the part south of the row (below its halo) shrinks from 64.7 um to 58.2 um in the base revision and to 45.2 um in the reduced one. Its 5,700 um2 of logic then fills 40% of it in the base revision and 52% in the reduced one, which is the densest part of that revision and is what its placement density is set for. The west pins move south with the row and still end 6.9 um above the strip. Both revisions keep the row 13 steps below the north edge, so every north and west pin and every macro keeps its place counted from the north-west corner.
 
-Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow. The hold buffers of the west inputs, which the global-route stage adds beside their port buffers at the west edge, leave a few gcells there one to five tracks over these reduced capacities (42 in base-13, 81 in reduced-10 after the first repair round). That is still inside the layers' tracks, so the incremental routes allow it and leave those gcells to the detailed router, and the stage fails above 100 of them.
+Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow. With BUFx2 as the only hold buffer, the west inputs' hold buffers beside their port buffers left gcells at the west edge one to five tracks over these reduced capacities after the global-route repair (42 in base-13, 91 in reduced-11). With the delay cells (Clock tree) none was left in base-15 and one in reduced-12. The incremental routes still allow congestion, which is inside the layers' tracks, and leave such gcells to the detailed router, and the stage fails above 100 of them.

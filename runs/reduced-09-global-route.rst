@@ -58,3 +58,39 @@ Run ``reduced-11`` is the global-route stage of commit 6914bb0 on the same tree 
    tns max -11646.5
 
 The misses are the front end's gate enables and registers fed from the west inputs, whose global routes detour around the gcells over capacity at the west edge. Allowing the congestion therefore only moves the problem: the guides that the detailed router follows go round the same gcells. The cause is the number of hold buffers there (1,198 of 2,249 after base-14's tree lie within 15 um of the west edge), which the next change must reduce; the detailed route of this stage was not run.
+
+Run reduced-12
+--------------
+
+Run ``reduced-12`` is the tree and global-route stages of commit 2e61161 (hold repair may use the LVT delay cells; runs/base-15-global-route.rst) on reduced-09's placement. The tree stage ended at setup +0.2 ps and hold -2.2 ps after legalization, with 1,725 hold cells (36 min). The global-route stage took 1 h 50 min::
+
+   [INFO FLW-0940] hold repair round 1: worst hold -50.8 -> -21.4 ps
+   [INFO FLW-0948] incremental global route: 1 gcells left over capacity (.../congestion.rpt)
+   [INFO FLW-0948] incremental global route: 1 gcells left over capacity (.../congestion.rpt)
+   worst slack max 15.3
+   worst slack min -21.4
+   tns max 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reduced-11 (BUFx2)
+     - reduced-12 (HB cells)
+   * - setup after the stage
+     - -165.1 ps (TNS -11.6 ns)
+     - +15.3 ps
+   * - hold after the stage
+     - +0.2 ps
+     - -21.4 ps (TNS -28.9 ps)
+   * - gcells over capacity at the end
+     - 91
+     - 1
+   * - hold cells (within 15 um of west)
+     - 6,546 (1,805)
+     - 4,228 (777)
+   * - cells
+     - 68,036
+     - 65,666
+
+The hold miss is on seven scan links that the resizer gives up on, the worst ``u_swizzle0.g_slot[3].slot_q[13]`` SI (+0.9 ps on the tree's estimate). Its cause and the ECO stage's step for it are in runs/base-15-global-route.rst. The detailed route of this stage was started next.

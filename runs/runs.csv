@@ -58,3 +58,7 @@ reduced-09,1eeb156,clock tree,n/a,n/a,n/a,0.0,n/a,n/a,n/a,48.27,n/a
 reduced-09,9609ee3,global route (stopped: GRT-0232 with 6 gcells over capacity after hold repair),+15.1,n/a,0.0,+0.2,6 gcells,n/a,n/a,48.27,n/a
 reduced-10,bb3dd5b,global route (stopped: GRT-0232 in the second repair round; 81 gcells over capacity after the first),+15.1,n/a,0.0,+0.2,81 gcells,n/a,n/a,48.27,n/a
 reduced-11,6914bb0,global route,-165.1,n/a,-11646.5,+0.2,91 gcells,n/a,n/a,48.27,n/a
+base-15,2e61161,clock tree,+2.0,n/a,0.0,0.0,n/a,n/a,n/a,43.09,62764
+base-15,2e61161,global route,+15.1,n/a,0.0,-24.0,0,n/a,n/a,43.09,67022
+reduced-12,2e61161,clock tree,+0.2,n/a,0.0,-2.2,n/a,n/a,n/a,48.27,n/a
+reduced-12,2e61161,global route,+15.3,n/a,0.0,-21.4,1 gcell,n/a,n/a,48.27,65666
