@@ -6,7 +6,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** The latest complete sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-12 (`make signoff` of commit 15d09a1, both routes at zero markers) got further: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass in its sign-off, and slack misses on three endpoints (setup -7.6 ps at SS on a gate enable that RTL 277758f removes, hold -10.5 ps at FF on one scan link) with the clock window over by 1.5 ps; mutants, clocks and the constraint checks had not finished (runs/base-12-routed.rst). The scan link's miss came from the ECO stage itself, whose timer kept the extracted wire of a split clock leaf's parent, and the stage now estimates those nets again; it also splits or delays the leaves that lie outside the clock window (-42.5/+82.1 ps on base-12's routed database, -38.4/+30.3 ps on the ECO's estimate). Neither change has been through a routed run yet.
 
-Run base-13 (RTL 277758f, port buffers at their pins) stopped in its global-route stage: after hold repair the incremental route held 42 gcells at the west edge one or two tracks over capacity through 50 iterations and gave up (runs/base-13-global-route.rst). The reduced revision now keeps the base's scan chains, as the requirements ask, and its hold repair at global route reached +0.2 ps (reduced-07, with its chains stitched again, stopped at -75.7 ps), but its incremental route stopped the same way on six gcells (runs/reduced-09-global-route.rst). Every incremental route now allows congestion and leaves such gcells to the detailed router, up to 100 of them; reduced-10 showed that a route started without it stops the next repair round (runs/reduced-09-global-route.rst). Run base-14 (`make signoff` at commit 6914bb0, placement and tree from 01b8bcb with the same stage groups) was in its global-route stage at the end of this session (74 gcells over capacity after its first repair round), and run reduced-11 (the reduced revision's global-route stage at 6914bb0) ended with 91 gcells over capacity and setup at -165.1 ps on the west inputs' detoured routes; no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
+The west inputs' hold buffers had made the west edge overflow in every global-route stage since the port buffers were moved to their pins (base-13, base-14, reduced-09 to reduced-11). Hold repair may now use the platform's delay cells, which needs about half as many cells there, and run base-15 (`make signoff` at commit 2e61161, placement from base-14) ended its global-route stage with no gcell over capacity and setup at +15.1 ps; one scan link was left at -24.0 ps, which the ECO stage now mends by placing delay cells in front of it (runs/base-15-global-route.rst). The reduced revision's tree and global route at the same commit (reduced-12) ended with one gcell over capacity and setup at +15.3 ps (runs/reduced-09-global-route.rst). Both runs went on into detailed routing at the end of this record, one after the other, because only one detailed route fits in memory; no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
 
 ## Targets and results
 
@@ -83,11 +83,11 @@ Closed:
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- one sign-off run on one database from `make signoff`. A whole run with the ECO stage routing the core again takes about eight hours at twelve threads (base-12: synthesis and placement 18 min, tree 16 min, global route 76 min, each detailed route about 2 h; base-13's global-route stage ran 3 h 16 min before it stopped, most of it in hold repair and the incremental route), longer than a working session; stage reuse lets it go on in the next session, but the release run starts from an empty build, so the first route must come out clean enough for the ECO stage to keep it, or the stage's route must get shorter;
+- one sign-off run on one database from `make signoff`. A whole run with the ECO stage routing the core again takes about eight hours at twelve threads (base-12: synthesis and placement 18 min, tree 16 min, global route 76 min, each detailed route about 2 h; base-15's global-route stage took 2 h 46 min, most of it in setup and hold repair), longer than a working session; stage reuse lets it go on in the next session, but the release run starts from an empty build, so the first route must come out clean enough for the ECO stage to keep it, or the stage's route must get shorter;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
 - setup: the clause-interface paths into the clause queues' clock-gate enables. The search register's gate no longer takes the interface (commit 277758f, not yet run through the flow); the header slots' gates still do, with 11 to 20 ps left at global route in base-12 and over 15 ps on its extraction, after a 10.2 ps miss in base-10's sign-off; changing them too would start the netlist at 44.46%;
-- hold: base-12's sign-off missed by 10.5 ps at FF on one read-port scan link, which the ECO stage had left at +3 ps on a stale wire of a split clock leaf's parent (fixed in the stage by commit d97c7c3, not yet through a routed run);
+- hold: base-12's sign-off missed by 10.5 ps at FF on one read-port scan link, which the ECO stage had left at +3 ps on a stale wire of a split clock leaf's parent (fixed in the stage by commit d97c7c3, not yet through a routed run); the resizer gives up on a few scan links in each hold repair (base-15: -24.0 ps at global route), which the ECO stage mends with delay cells since commit 27e3697 (tried on reduced-12's database only);
 - the project's clock window on the final layout: base-12 read core_clk -40.5/+41.5 ps at SS (limit 40 ps); the ECO stage's window leaves (commit ca78d2e) have not been through a routed run;
-- congestion at the west edge after hold repair: the west inputs' hold buffers gather beside their port buffers (after base-14's tree, 1,198 of its 2,249 hold buffers lie within 15 um of the west edge), and the incremental global routes of base-13 and reduced-09 stopped on 42 and 6 gcells one or two tracks over capacity; these gcells are now left to the detailed router, but reduced-11's global-route stage then ended with 91 of them and setup at -165.1 ps on the front end's paths from the west inputs, whose routes detour around them, so allowing the congestion does not remove the problem. The inputs need the delay because their capture registers are clocked after the mean arrival that the budgets count from (base-12: the header slots' gates about 19 ps after it), while those gates' enables, taken from the clause handshake, want them late;
-- the reduced revision: global route with no overflow, setup repaired to +15.1 ps and hold to +0.2 ps on the base's chains (reduced-09), then the incremental route as above; detailed routing, equivalence to the base, the pin check on final layouts and sign-off have not been run; release 1.0;
+- west-edge congestion: closed at global route by the delay cells (base-15: no gcell over capacity, reduced-12: one); whether the detailed router leaves the west edge as clean as in base-12 has not been seen yet;
+- the reduced revision: global route with one gcell over capacity, setup at +15.3 ps and hold at -21.4 ps on seven scan links (reduced-12, on the base's chains); its detailed route was running at the end of this record; the ECO stage, equivalence to the base, the pin check on final layouts and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
