@@ -94,3 +94,24 @@ Run ``reduced-12`` is the tree and global-route stages of commit 2e61161 (hold r
      - 65,666
 
 The hold miss is on seven scan links that the resizer gives up on, the worst ``u_swizzle0.g_slot[3].slot_q[13]`` SI (+0.9 ps on the tree's estimate). Its cause and the ECO stage's step for it are in runs/base-15-global-route.rst. The detailed route of this stage was started next.
+
+Detailed route of reduced-12
+----------------------------
+
+The detailed route ran at twelve threads (2 h 11 min, peak 28.7 GB) while base-15's was held back, since both do not fit in memory at once. It ended with no violation and no antenna violation, in the same number of passes and at about the same counts as base-12's route::
+
+   [INFO DRT-0199]   Number of violations = 25734.   (0th iteration; base-12: 25,127)
+   [INFO DRT-0199]   Number of violations = 3616.    (1st; base-12: 3,340)
+   [INFO DRT-0199]   Number of violations = 2555.    (2nd; base-12: 2,288)
+   [INFO DRT-0199]   Number of violations = 91.      (3rd; base-12: 57)
+   [INFO DRT-0199]   Number of violations = 0.       (8th, stubborn tiles)
+   [INFO ANT-0002] Found 0 net violations.
+
+.. image:: reduced-12-routed.png
+
+A probe timed its final database with the flow SDC on its own extraction (``6_final.spef``, read for each corner)::
+
+   corner WC: setup -5.9 ps (TNS -56.4 ps), hold -6.0 ps (TNS -29.5 ps)
+   corner BC: setup 211.7 ps (TNS 0.0 ps), hold -23.0 ps (TNS -169.1 ps)
+
+The worst setup endpoints are lock-table registers (``entry_zero_q[6]``, ``entry_used_q[4]``), the worst hold endpoint the scan link that global route left at -21.4 ps, and then slot-map registers of the front ends at about -7 ps. The flow's final report put the static IR drop at 2.11% and 2.31% for the two rails. These are the figures that the ECO stage starts from; neither the ECO stage nor sign-off has run on this database.
