@@ -114,4 +114,4 @@ A probe timed its final database with the flow SDC on its own extraction (``6_fi
    corner WC: setup -5.9 ps (TNS -56.4 ps), hold -6.0 ps (TNS -29.5 ps)
    corner BC: setup 211.7 ps (TNS 0.0 ps), hold -23.0 ps (TNS -169.1 ps)
 
-The worst setup endpoints are lock-table registers (``entry_zero_q[6]``, ``entry_used_q[4]``), the worst hold endpoint the scan link that global route left at -21.4 ps, and then slot-map registers of the front ends at about -7 ps. The flow's final report put the static IR drop at 2.11% and 2.31% for the two rails. These are the figures that the ECO stage starts from; neither the ECO stage nor sign-off has run on this database.
+The worst setup endpoints are lock-table registers (``entry_zero_q[6]``, ``entry_used_q[4]``), the worst hold endpoint the scan link that global route left at -21.4 ps, and then slot-map registers of the front ends at about -7 ps. The flow's final report put the static IR drop at 2.11% on VDD and 2.31% on VSS. These are the figures that the ECO stage starts from; neither the ECO stage nor sign-off has run on this database.

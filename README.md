@@ -6,7 +6,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** The latest complete sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-12 (`make signoff` of commit 15d09a1, both routes at zero markers) got further: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass in its sign-off, and slack misses on three endpoints (setup -7.6 ps at SS on a gate enable that RTL 277758f removes, hold -10.5 ps at FF on one scan link) with the clock window over by 1.5 ps; mutants, clocks and the constraint checks had not finished (runs/base-12-routed.rst). The scan link's miss came from the ECO stage itself, whose timer kept the extracted wire of a split clock leaf's parent, and the stage now estimates those nets again; it also splits or delays the leaves that lie outside the clock window (-42.5/+82.1 ps on base-12's routed database, -38.4/+30.3 ps on the ECO's estimate). Neither change has been through a routed run yet.
 
-The west inputs' hold buffers had made the west edge overflow in every global-route stage since the port buffers were moved to their pins (base-13, base-14, reduced-09 to reduced-11). Hold repair may now use the platform's delay cells, which needs about half as many cells there, and run base-15 (`make signoff` at commit 2e61161, placement from base-14) ended its global-route stage with no gcell over capacity and setup at +15.1 ps; one scan link was left at -24.0 ps, which the ECO stage now mends by placing delay cells in front of it (runs/base-15-global-route.rst). The reduced revision's tree and global route at the same commit (reduced-12) ended with one gcell over capacity and setup at +15.3 ps (runs/reduced-09-global-route.rst). Both runs went on into detailed routing at the end of this record, one after the other, because only one detailed route fits in memory; no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
+The west inputs' hold buffers had made the west edge overflow in every global-route stage since the port buffers were moved to their pins (base-13, base-14, reduced-09 to reduced-11). Hold repair may now use the platform's delay cells, which needs about half as many cells there, and run base-15 (`make signoff` at commit 2e61161, placement from base-14) ended its global-route stage with no gcell over capacity and setup at +15.1 ps; one scan link was left at -24.0 ps, which the ECO stage now mends by placing delay cells in front of it (runs/base-15-global-route.rst). The reduced revision's tree and global route at the same commit (reduced-12) ended with one gcell over capacity and setup at +15.3 ps (runs/reduced-09-global-route.rst). Reduced-12's detailed route then ended with no violation (setup -5.9 ps and hold -23.0 ps on its extraction, before the ECO stage), and base-15's detailed route was running after it at the end of this record, since only one detailed route fits in memory; no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
 
 ## Targets and results
 
@@ -89,5 +89,5 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - hold: base-12's sign-off missed by 10.5 ps at FF on one read-port scan link, which the ECO stage had left at +3 ps on a stale wire of a split clock leaf's parent (fixed in the stage by commit d97c7c3, not yet through a routed run); the resizer gives up on a few scan links in each hold repair (base-15: -24.0 ps at global route), which the ECO stage mends with delay cells since commit 27e3697 (tried on reduced-12's database only);
 - the project's clock window on the final layout: base-12 read core_clk -40.5/+41.5 ps at SS (limit 40 ps); the ECO stage's window leaves (commit ca78d2e) have not been through a routed run;
 - west-edge congestion: closed at global route by the delay cells (base-15: no gcell over capacity, reduced-12: one); whether the detailed router leaves the west edge as clean as in base-12 has not been seen yet;
-- the reduced revision: global route with one gcell over capacity, setup at +15.3 ps and hold at -21.4 ps on seven scan links (reduced-12, on the base's chains); its detailed route was running at the end of this record; the ECO stage, equivalence to the base, the pin check on final layouts and sign-off have not been run; release 1.0;
+- the reduced revision: routed with no violation and no antenna violation on the base's chains (reduced-12: global route with one gcell over capacity; setup -5.9 ps at SS and hold -23.0 ps at FF on its extraction); the ECO stage, equivalence to the base, the pin check on final layouts and sign-off have not been run on it; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
