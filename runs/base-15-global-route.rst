@@ -80,6 +80,6 @@ Hold at the stage start read -103.3 ps on 3,840 endpoints (base-13: -68.9 ps on 
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO FLW-0940] hold repair round 2: worst hold -24.0 -> -24.0 ps
 
-A probe with the resizer's hold debug output on reduced-12's database showed the same behaviour: a buffer is inserted for the endpoint (``u_port0.g_port[0].port_q[74]`` SI, -13.6 ps), the endpoint's slack is unchanged afterwards, and the running count of inserted buffers falls from 109 to 7. In the resizer's source an insertion is taken back when it raises the driver's slew by more than a fifth or lowers a worst setup slack that is already below the margin, and taking it back sets the count to zero. A pass that ends with a smaller count than it started with counts as no progress, and the call ends. Since commit 27e3697 the ECO stage puts HB4xp67 cells straight in front of every endpoint still below its hold margin (up to four, while the endpoint's setup slack is at least 100 ps). The detailed route of this stage has its own record once it has run.
+A probe with the resizer's hold debug output on reduced-12's database showed the same behaviour: a buffer is inserted for the endpoint (``u_port0.g_port[0].port_q[74]`` SI, -13.6 ps), the endpoint's slack is unchanged afterwards, and the running count of inserted buffers falls from 109 to 7. In the resizer's source an insertion is taken back when it raises the driver's slew by more than a fifth or lowers a worst setup slack that is already below the margin, and taking it back sets the count to zero. A pass that ends with a smaller count than it started with counts as no progress, and the call ends. Since commit 27e3697 the ECO stage puts HB4xp67 cells straight in front of every endpoint still below its hold margin (up to four, while the endpoint's setup slack is at least 100 ps). The detailed route ran after reduced-12's (both do not fit in memory at once) and ended with no violation and no antenna violation (first passes 26,292, 3,490 and 2,269 violations, base-12: 25,127, 3,340 and 2,288). Its extraction, the ECO stage and sign-off had not run when this record was written.
 
 Not checked: the cause of the worse setup start; whether the west inputs' 768 hold cells leave the detailed router's markers there as low as base-12's.

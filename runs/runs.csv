@@ -63,3 +63,4 @@ base-15,2e61161,global route,+15.1,n/a,0.0,-24.0,0,n/a,n/a,43.09,67022
 reduced-12,2e61161,clock tree,+0.2,n/a,0.0,-2.2,n/a,n/a,n/a,48.27,n/a
 reduced-12,2e61161,global route,+15.3,n/a,0.0,-21.4,1 gcell,n/a,n/a,48.27,65666
 reduced-12,2e61161,detailed route (flow SDC on extraction),-5.9,n/a,-56.4,-23.0,1 gcell,0,n/a,48.27,n/a
+base-15,2e61161,detailed route,n/a,n/a,n/a,n/a,0,0,n/a,43.09,n/a

@@ -6,7 +6,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** The latest complete sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-12 (`make signoff` of commit 15d09a1, both routes at zero markers) got further: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass in its sign-off, and slack misses on three endpoints (setup -7.6 ps at SS on a gate enable that RTL 277758f removes, hold -10.5 ps at FF on one scan link) with the clock window over by 1.5 ps; mutants, clocks and the constraint checks had not finished (runs/base-12-routed.rst). The scan link's miss came from the ECO stage itself, whose timer kept the extracted wire of a split clock leaf's parent, and the stage now estimates those nets again; it also splits or delays the leaves that lie outside the clock window (-42.5/+82.1 ps on base-12's routed database, -38.4/+30.3 ps on the ECO's estimate). Neither change has been through a routed run yet.
 
-The west inputs' hold buffers had made the west edge overflow in every global-route stage since the port buffers were moved to their pins (base-13, base-14, reduced-09 to reduced-11). Hold repair may now use the platform's delay cells, which needs about half as many cells there, and run base-15 (`make signoff` at commit 2e61161, placement from base-14) ended its global-route stage with no gcell over capacity and setup at +15.1 ps; one scan link was left at -24.0 ps, which the ECO stage now mends by placing delay cells in front of it (runs/base-15-global-route.rst). The reduced revision's tree and global route at the same commit (reduced-12) ended with one gcell over capacity and setup at +15.3 ps (runs/reduced-09-global-route.rst). Reduced-12's detailed route then ended with no violation (setup -5.9 ps and hold -23.0 ps on its extraction, before the ECO stage), and base-15's detailed route was running after it at the end of this record, since only one detailed route fits in memory; no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
+The west inputs' hold buffers had made the west edge overflow in every global-route stage since the port buffers were moved to their pins (base-13, base-14, reduced-09 to reduced-11). Hold repair may now use the platform's delay cells, which needs about half as many cells there, and run base-15 (`make signoff` at commit 2e61161, placement from base-14) ended its global-route stage with no gcell over capacity and setup at +15.1 ps; one scan link was left at -24.0 ps, which the ECO stage now mends by placing delay cells in front of it (runs/base-15-global-route.rst). The reduced revision's tree and global route at the same commit (reduced-12) ended with one gcell over capacity and setup at +15.3 ps (runs/reduced-09-global-route.rst). Reduced-12's detailed route then ended with no violation (setup -5.9 ps and hold -23.0 ps on its extraction, before the ECO stage), and base-15's detailed route after it (only one fits in memory) also ended with no violation; neither has been through the ECO stage or sign-off, and no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
 
 ## Targets and results
 
