@@ -433,11 +433,12 @@ if {![info exists ::env(SCAN_CHAINS_FILE)] || ![file readable $::env(SCAN_CHAINS
                 fail "chain $chain: $name is [[$inst getMaster] getName], not a scan flop"
                 continue
             }
-            # Hold repair may put buffers between a flop and the next one's SI.
+            # Hold repair may put buffers and delay cells between a flop and
+            # the next one's SI.
             set link [[$inst findITerm SI] getNet]
             for {set hop 0} {$hop < 20 && $link ne "NULL" && $link ne $previous} {incr hop} {
                 set driver [$link getFirstOutput]
-                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
                     break
                 }
                 set link [[[$driver getInst] findITerm A] getNet]
@@ -454,11 +455,11 @@ if {![info exists ::env(SCAN_CHAINS_FILE)] || ![file readable $::env(SCAN_CHAINS
         if {$domains ne [list $want]} {
             fail "chain $chain is clocked by {$domains}, not $want"
         }
-        # The port may sit behind the port buffer and repair buffers.
+        # The port may sit behind the port buffer, repair buffers and delay cells.
         set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         for {set hop 0} {$hop < 10 && $out_net ne "NULL" && $out_net ne $previous} {incr hop} {
             set driver [$out_net getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
                 break
             }
             set out_net [[[$driver getInst] findITerm A] getNet]
