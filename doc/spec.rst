@@ -172,7 +172,7 @@ Clock tree
 
 The flow's tree builder makes one tree for each clock. It puts the clock pins of the 162 register clock gates on a tree of their own, builds a separate tree behind each gate, and puts the 1,083 ungated registers on a third tree that shares only the clock port with the others. Its latency balancer then adds delay buffers until the gated registers and the mean of the ungated ones meet, so the ungated registers' tree starts behind a chain of delay buffers. After the tree is built, the SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the mean register arrival, and setup and hold are repaired at both corners from there.
 
-Every register of a clock must lie within 40 ps of that clock's mean arrival at both corners. Sign-off allows registers on port paths 50 ps from the mean (5% of the period), and the 10 ps between the two covers the change from the placement estimate of the clock wires to their extracted values. The same window bounds the skew that setup and hold repair must absorb between gated groups. ``make check-clocks`` reads every register clock pin at the slow and the fast corner and fails outside the window. The ECO stage holds the routed tree to it as well. On the extracted parasitics it splits every leaf with a register more than 35 ps after its clock's mean, and puts a copy of the leaf buffer in front of every leaf with a register more than 35 ps before the mean, unless that would take the leaf's latest register past 35 ps. On base-12's routed database this took core_clk from -42.5/+82.1 ps to -38.4/+30.3 ps on the estimate, before the repair and the new route.
+Every register of a clock must lie within 40 ps of that clock's mean arrival at both corners. Sign-off allows registers on port paths 50 ps from the mean (5% of the period), and the 10 ps between the two covers the change from the placement estimate of the clock wires to their extracted values. The same window bounds the skew that setup and hold repair must absorb between gated groups. ``make check-clocks`` reads every register clock pin at the slow and the fast corner and fails outside the window. The ECO stage holds the routed tree to it as well. On the extracted parasitics it splits every leaf with a register more than 35 ps after its clock's mean, and puts a copy of the leaf buffer in front of every leaf with a register more than 35 ps before the mean, unless that would take the leaf's latest register past 35 ps. On base-12's routed database this took core_clk from -42.5/+82.1 ps to -38.4/+30.3 ps on the estimate, before the repair and the new route. On base-16 it did not: the routed window went from -56.5/+118.1 ps to -35.1/+90.5 ps, for the reason given at the end of this section.
 
 In run base-07 the window was -68/+82 ps at the slow corner before repair. Most of it came from the macro clock taps below, not from the tree builder: 9 of the 32 macro clock gates had been tapped from the delay chain in front of the ungated registers' tree, whose load (49 fF and 90 ps of slew) made all 1,083 ungated registers 110 ps late. Each gate now hangs on its tap through a buffer placed at the tap's driver, so a tree net carries one buffer input rather than the wire to the gate. On the placed database of run base-08a this gives -37.5/+37.6 ps at the slow corner and -21.5/+21.8 ps at the fast corner, with port registers at most 37.6 ps from the mean.
 
@@ -193,6 +193,8 @@ The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typica
 This takes the same time from stage 3 (address to the macro) and gives it to stage 4 (macro data to the read-port registers); at global route in run base-05 the macro inputs kept 161 ps of setup slack and the paths from the macros 651 ps, while hold at the macro write-data inputs was still 20 ps short at FF. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
 
 The west inputs need hold delay at the fast corner even where their capture registers sit at the mean. The budget counts an input's minimum delay from the reference register's early clock, while the capture register's clock is read late, and the timer takes no common path out between the two. At FF that costs about 21 ps (the 10% between early and late on a 215 ps tree), and with the 8 ps uncertainty and 6.5 ps of register hold it outweighs the 14 ps of port buffer and wire. The skid, bundle and header-slot registers also lie up to 12 ps after the mean at SS, so on base-14's tree 345 of the 354 west inputs missed hold by up to 63 ps at FF before repair. With BUFx2, the only buffer that the platform allows, the repair put 1,245 of its 2,292 buffers within 15 um of the west pins, and those gcells overflowed after the global-route repair (runs base-13 and reduced-11). The hold repair may therefore use the platform's LVT delay cells, which stay barred for every other step. It takes HB4xp67, about 30 ps at FF for 1.4 times the area of a BUFx2, and on the same tree it added 1,411 cells, 551 of them within 15 um of the pins, at the same worst setup of +2.0 ps. The resizer gives up on a few endpoints in each call (base-15: one scan link at -24.0 ps after the global-route stage), so the ECO stage puts HB4xp67 cells in front of every endpoint that is still short of its hold margin, as long as its setup slack is at least 100 ps.
+
+Nets that join two pair channels cross the macro row, whose keep-out blocks the lower layers, and the router takes many of them round the macros. The placement estimate follows the Steiner tree straight across, so such a net can be two to three and a half times longer once routed (base-16). For a signal this shows as slew at the far loads: on base-16 one read-port select buffer drove 30 loads in the next channel at up to 484 ps. The ECO stage therefore puts the loads that are still over the slew limit after its upsizing behind a BUFx4 of their own, at their centre, or halfway to the driver where there is one load. For the clock it shows as late read-port registers, whose subtrees join four channels: on base-16 their upper nets carried up to 3.6 times the wire of the estimate, and the register arrivals on the extraction correlate with the estimate's at only r = 0.24 for ``core_clk``. The delay lies above the leaves, so the ECO stage's leaf splits cannot remove it. Meeting the window needs a tree balanced on routed clock nets, or one with a branch for each channel; neither has been tried yet.
 
 Resets
 ------

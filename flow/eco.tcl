@@ -435,6 +435,70 @@ proc hold_residue {margin_ps} {
 }
 set ::hold_residue_index 0
 hold_residue $hold_margin
+
+# Slew residue
+# A net whose loads are still over the slew limit after the upsizing is
+# slow in its wire, not its driver. On base-16 the worst was a read-port
+# select buffer in one pair channel with 30 loads in the next: the router
+# took it round the macros (36.7 fF of wire for 65 um between its pins) and
+# the far loads saw 490 ps. The loads over the limit get a buffer of their
+# own at their centre, so that only that buffer's input crosses.
+proc slew_residue {report} {
+    set cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+    report_check_types -max_slew -violators > $report
+    set loads [dict create]
+    set net_objects [dict create]
+    set fh [open $report]
+    while {[gets $fh line] >= 0} {
+        if {![string match "*VIOLATED*" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict lappend loads [get_full_name $net] $pin
+        dict set net_objects [get_full_name $net] $net
+    }
+    close $fh
+    set inserted 0
+    dict for {net pins} $loads {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
+        }
+        set count [llength $pins]
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+
+        # A single load is met halfway, which halves the wire that each
+        # cell drives.
+        if {$count == 1} {
+            set driver [[sta::sta_to_db_net [dict get $net_objects $net]] getFirstOutput]
+            if {$driver ne "NULL"} {
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+                set x [expr {($x + $driver_x) / 2.0}]
+                set y [expr {($y + $driver_y) / 2.0}]
+            }
+        }
+        set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+        set buffer_name "slew_residue_[incr ::slew_residue_index]"
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+        utl::info FLW 906 [format "eco: slew residue on %s, %d loads behind %s at %.1f, %.1f" $net $count $buffer_name {*}$location]
+        incr inserted
+    }
+    utl::info FLW 907 "eco: slew residue on $inserted nets"
+}
+set ::slew_residue_index 0
+slew_residue $::env(REPORTS_DIR)/6_eco_slew_residue.rpt
 report_figures repaired
 report_window repaired
 
