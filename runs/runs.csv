@@ -64,3 +64,8 @@ reduced-12,2e61161,clock tree,+0.2,n/a,0.0,-2.2,n/a,n/a,n/a,48.27,n/a
 reduced-12,2e61161,global route,+15.3,n/a,0.0,-21.4,1 gcell,n/a,n/a,48.27,65666
 reduced-12,2e61161,detailed route (flow SDC on extraction),-5.9,n/a,-56.4,-23.0,1 gcell,0,n/a,48.27,n/a
 base-15,2e61161,detailed route,n/a,n/a,n/a,n/a,0,0,n/a,43.09,n/a
+base-16,9e3511b,ECO repair on its extraction,+5.3,n/a,0.0,+3.0,n/a,n/a,n/a,43.09,n/a
+base-16,9e3511b,ECO reroute,n/a,n/a,n/a,n/a,0,0,n/a,43.09,n/a
+base-16,9e3511b,sign-off,+3.1,n/a,0.0,+0.5,0,0,n/a,43.09,67752
+reduced-13,1484f28,ECO repair on its extraction,+6.2,n/a,0.0,+3.0,n/a,n/a,n/a,48.27,n/a
+reduced-13,1484f28,ECO reroute (killed for memory in pass 2 after 26166 markers in pass 1),n/a,n/a,n/a,n/a,0,n/a,n/a,48.27,n/a

@@ -2,34 +2,35 @@
 
 Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two SIMD engines, holds 512 vec4 constants in two copies of four banks (16 `fakeregfile_128x64` macros), locks the constant-buffer windows that each clause names in a shared lock table of 16 entries, and fetches missing windows from L2 over an AXI4 read port on an asynchronous fabric clock. Each engine takes one bundle of four reads per clock and delivers fifteen 32-bit operands six cycles later. The block is built flat in ASAP7 with OpenROAD-flow-scripts at 1.0 GHz on `core_clk` (SS, 0.63 V, 100 C, 5% OCV) and 800 MHz on `fabric_clk`.
 
-![routed layout of the base revision, run base-10](runs/base-10-routed.png)
+![routed layout of the base revision, run base-16](runs/base-16-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The latest complete sign-off is still that of run base-10 (flow of commit 83e08f0, RTL ce04f69): routing, DRC, LVS and 22 checks pass, while setup and hold miss by up to 10.2 ps in func, the reset pins' hold in shift mode by 34.8 ps, data slew on 113 pins and clock-pin slew on 7 pins, and the project's clock window fails (runs/base-10-signoff.rst). Run base-12 (`make signoff` of commit 15d09a1, both routes at zero markers) got further: electrical, routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power and the bench pass in its sign-off, and slack misses on three endpoints (setup -7.6 ps at SS on a gate enable that RTL 277758f removes, hold -10.5 ps at FF on one scan link) with the clock window over by 1.5 ps; mutants, clocks and the constraint checks had not finished (runs/base-12-routed.rst). The scan link's miss came from the ECO stage itself, whose timer kept the extracted wire of a split clock leaf's parent, and the stage now estimates those nets again; it also splits or delays the leaves that lie outside the clock window (-42.5/+82.1 ps on base-12's routed database, -38.4/+30.3 ps on the ECO's estimate). Neither change has been through a routed run yet.
+**Status: not signed off; release 1.0 not made.** Run base-16 (`make signoff` of commit 9e3511b, continuing the build of base-15 from its ECO stage) is the latest and best sign-off of the base revision. Setup and hold pass at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Two items miss: data slew on 32 pins at SS (up to 484 ps against 320 ps), 30 of them the loads of one buffer whose net the router took round the macros, and the project's clock window (core_clk -35.1/+90.5 ps at SS against 40 ps), where the read-port registers' subtrees, which join four pair channels across the macros, are routed two to three and a half times longer than the estimate that the tree is balanced on (runs/base-16-signoff.rst). The ECO stage now buffers the far loads of such nets (not yet through a routed run). Sign-off's clocks, SDC, constraint and exception checks had not finished when this was written.
 
-The west inputs' hold buffers had made the west edge overflow in every global-route stage since the port buffers were moved to their pins (base-13, base-14, reduced-09 to reduced-11). Hold repair may now use the platform's delay cells, which needs about half as many cells there, and run base-15 (`make signoff` at commit 2e61161, placement from base-14) ended its global-route stage with no gcell over capacity and setup at +15.1 ps; one scan link was left at -24.0 ps, which the ECO stage now mends by placing delay cells in front of it (runs/base-15-global-route.rst). The reduced revision's tree and global route at the same commit (reduced-12) ended with one gcell over capacity and setup at +15.3 ps (runs/reduced-09-global-route.rst). Reduced-12's detailed route then ended with no violation (setup -5.9 ps and hold -23.0 ps on its extraction, before the ECO stage), and base-15's detailed route after it (only one fits in memory) also ended with no violation; neither has been through the ECO stage or sign-off, and no figure below comes from them. `make signoff` keeps the results of stage groups whose inputs are unchanged, so a run stopped at the end of a session goes on in the next. See "Closed and open" below.
+The reduced revision is routed with no violation (reduced-12), and its ECO stage repaired it on its extraction to +6.2 ps of setup and +3.0 ps of hold (reduced-13, runs/reduced-13-eco.rst). Its reroute was killed for memory beside base-16's sign-off and was started again; its views, equivalence, pin check on the final layouts and sign-off have not been run.
 
 ## Targets and results
 
-Base figures are from run base-10 (flow of commit 83e08f0, RTL of commit ce04f69): timing, IR drop, power, equivalence and the scan shift simulation from the sign-off run on its final database with the 41 clashing nets renamed (the ECO stage with `ECO_REPAIR=0`), routing, DRC and LVS from sign-off on its own final database and again on the renamed database as the ECO stage writes it since commit 0230ded (runs/base-10-signoff.rst).
+Base figures are from run base-16 (commit 9e3511b; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-16-signoff.rst).
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
-| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | -10.2 ps at SS (2 endpoints), +132.2 ps at TT, +208.3 ps at FF | not routed |
-| hold, func | met at SS, TT, FF | -4.1 ps at SS, -4.6 ps at TT, -7.0 ps at FF (347 endpoints) | not routed |
-| scan shift (100 MHz) | met | setup +1524.1 ps at SS; hold -34.8 ps at SS, -22.8 ps at TT, -16.3 ps at FF, all from the reset pins into their synchronizers; the scan shift simulation passes through all 16 chains | not routed |
-| starting utilization | 43% base, 48% reduced | 43.23% in the fixed outline | 48.42% (reduced-03) |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +3.1 ps at SS, +167.7 ps at TT, +250.1 ps at FF | ECO repair: +6.2 ps at SS on its estimate (reduced-13); not signed off |
+| hold, func | met at SS, TT, FF | +2.9 ps at SS, +5.6 ps at TT, +0.5 ps at FF | ECO repair: +3.0 ps at FF on its estimate; not signed off |
+| scan shift (100 MHz) | met | setup +1556.9 ps, hold +2.9 ps at SS (+0.5 ps at FF); the scan shift simulation passes through all 16 chains | not signed off |
+| starting utilization | 43% base, 48% reduced | 43.09% in the fixed outline | 48.27% (reduced-09) |
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
-| static IR drop | at most 3% per rail | 1.98% VDD, 2.27% VSS at 69.8 mW (workload activity at TT, renamed netlist) | not routed |
-| SLVT share | at most 28% of cells | 12.04% of 65,863 cells | not routed |
-| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | not routed |
-| cells | about 50,000 | 57,379 synthesized, 65,863 placed and routed | same netlist |
+| static IR drop | at most 3% per rail | 2.03% VDD, 1.97% VSS at 70.8 mW (workload activity at TT) | not signed off |
+| SLVT share | at most 28% of cells | 10.39% of 67,752 cells | not signed off |
+| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | no router marker before the ECO stage (reduced-12) |
+| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on 32 pins at SS (up to 484 ps); capacitance and fanout pass | not signed off |
+| cells | about 50,000 | 56,810 synthesized, 67,752 placed and routed | same netlist |
 | SRAM macros | 16 | 16 | 16 |
 | reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
-| clock port skew, clock-pin slew | sign-off's limits | port skew within 38.8 ps (limit 50 and 62.5 ps); clock-pin slew 66.6 ps at TT on 7 pins (limit 60) | not routed |
+| clock tree | every register within 40 ps of its clock's mean (specification) | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; clock-pin slew 41.6 ps at SS | not signed off |
 | pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the placed layouts (reduced-03 against base-09) |
-| equivalence | RTL to netlist; reduced to base | pass (renamed netlist) | not run |
-| DRC | no class beyond a stock block's | pass (32,875 markers in rules that stock blocks break too) | not run |
+| equivalence | RTL to netlist; reduced to base | pass | not run |
+| DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | not run |
 | LVS | clean | pass | not run |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
@@ -65,29 +66,28 @@ The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-
 
 ## Closed and open
 
+Figures below are from run base-16 unless another run is named.
+
 Closed:
 
 - the interface specification, the plan, and the review table, with finding M1 (six clause slots) and the review of the band above the macros (P1 to P9);
 - the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with two changes since, at ce04f69 (runs/rtl-size-load.rst) and 277758f (runs/rtl-gate-enables.rst);
-- the reference model and the self-checking testbench: all runs pass on ce04f69 (bench items again on 277758f), 8.0 reads per clock at 6 cycles, coverage 100% of lines and branches, mutants 2 of 2 items with three listed survivors (`make function`, and again in base-10's sign-off);
-- routing to zero markers, DRC and LVS on the base revision (run base-10): the router's markers fell from 25,023 after its first pass to none after its seventh, in 2 h 12 min;
-- clock port skew in sign-off at every corner and mode (base-10: within 38.8 ps, limits 50 and 62.5 ps);
-- constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained and sdc checks pass on base-10;
+- the reference model and the self-checking testbench: all runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (base-16's sign-off, on RTL 277758f);
+- setup and hold at SS, TT and FF in the functional and shift modes, on the final database with extracted parasitics (base-16, the first run to close them); the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
+- routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (2.03% VDD, 1.97% VSS at 70.8 mW);
+- constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained and sdc checks pass on base-10 (base-16's had not finished);
 - every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
-- the clock tree's macro taps behind buffers, leaf nets split to 40 ps on the placement estimate, and the clock-gate balance step, which now undoes a round that made the worst gate later and moves a register hung above its branch's leaves down to them (base-09's tree: core_clk -32.8/+24.1 ps, fabric_clk -10.1/+11.1 ps, tree stage only);
-- the four-state check, the scan shift simulation through all 16 chains; start utilization, SLVT share and the floorplan check on base-10's final layout;
-- equivalence, gate-level simulation, structure, crossings, power and IR drop (1.98% VDD, 2.27% VSS) on base-10's renamed netlist;
-- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes);
+- the four-state check, the scan shift simulation through all 16 chains, start utilization (43.09%) and SLVT share (10.39%); the floorplan check passes on base-16's final layout with the chain links followed through the delay cells (commit b2d9289);
+- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes), and its route ended with no violation (reduced-12);
 - the gate-enable equivalence proof on RTL 277758f against the RTL before the change (2,938 points, runs/rtl-gate-enables.rst);
-- hand-off views at SS, TT and FF with per-mode SDC and pin table, and the integration notes.
+- hand-off views at SS, TT and FF with per-mode SDC and pin table (each Liberty view written with its own corner alone), and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- one sign-off run on one database from `make signoff`. A whole run with the ECO stage routing the core again takes about eight hours at twelve threads (base-12: synthesis and placement 18 min, tree 16 min, global route 76 min, each detailed route about 2 h; base-15's global-route stage took 2 h 46 min, most of it in setup and hold repair), longer than a working session; stage reuse lets it go on in the next session, but the release run starts from an empty build, so the first route must come out clean enough for the ECO stage to keep it, or the stage's route must get shorter;
+- data slew: 32 pins over 320 ps at SS, up to 484 ps, 30 of them the far loads of one read-port select buffer whose net was routed round the macros from one pair channel to the next. The ECO stage now gives such loads a buffer of their own (slew residue step), tried on base-15's routed database up to the end of the repair only;
+- the project's clock window: core_clk -35.1/+90.5 ps at SS (limit 40 ps). Leaf splits and delays in the ECO stage (commits ca78d2e, 27e3697) and the tree stage's gate balance have not brought it in, because the late registers hang on read-port subtrees whose upper nets cross the macro row and are routed 2 to 3.6 times longer than the placement estimate that the tree is balanced on. No fix has been tried for that cause yet;
+- sign-off's clocks, sdc, constrained and exceptions checks on base-16 (still running when this was written);
+- one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 and base-16 together: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 2 h 38 min, views and checks over 2 h), longer than a working session, so base-16 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- setup: the clause-interface paths into the clause queues' clock-gate enables. The search register's gate no longer takes the interface (commit 277758f, not yet run through the flow); the header slots' gates still do, with 11 to 20 ps left at global route in base-12 and over 15 ps on its extraction, after a 10.2 ps miss in base-10's sign-off; changing them too would start the netlist at 44.46%;
-- hold: base-12's sign-off missed by 10.5 ps at FF on one read-port scan link, which the ECO stage had left at +3 ps on a stale wire of a split clock leaf's parent (fixed in the stage by commit d97c7c3, not yet through a routed run); the resizer gives up on a few scan links in each hold repair (base-15: -24.0 ps at global route), which the ECO stage mends with delay cells since commit 27e3697 (tried on reduced-12's database only);
-- the project's clock window on the final layout: base-12 read core_clk -40.5/+41.5 ps at SS (limit 40 ps); the ECO stage's window leaves (commit ca78d2e) have not been through a routed run;
-- west-edge congestion: closed at global route by the delay cells (base-15: no gcell over capacity, reduced-12: one); whether the detailed router leaves the west edge as clean as in base-12 has not been seen yet;
-- the reduced revision: routed with no violation and no antenna violation on the base's chains (reduced-12: global route with one gcell over capacity; setup -5.9 ps at SS and hold -23.0 ps at FF on its extraction); the ECO stage, equivalence to the base, the pin check on final layouts and sign-off have not been run on it; release 1.0;
+- the reduced revision: its ECO stage (reduced-13) is routing again after being killed for memory, and its views, equivalence to the base, pin check on the final layouts and sign-off have not been run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
