@@ -54,6 +54,10 @@ Two wires take 65 and 33 ps. The same probe compared the wire capacitance of eve
    clknet_2_2_0_u_port0.g_port[0].port_clk     pins  5  extracted 27.0 fF  estimate 10.8 fF
    u_copy0.g_bank[1].u_read_gate.u_icg_second_tap_clk  extracted 21.6 fF  estimate  7.1 fF
 
+The clock picture of the final layout shows the tree's cells in the pair channels and its nets running across the macro row between them.
+
+.. image:: base-16-clocks.png
+
 The read-port registers sit in the pair channels of their copy, between the macros (y 60 to 94 um), and each port's subtree joins four channels. Its nets cross the macros, whose keep-out blocks the lower layers, and the router takes them round. The estimate follows the Steiner tree across the macros. The register arrivals on the extraction correlate with the estimate's at r = 0.24 for ``core_clk`` (0.87 for ``fabric_clk``, whose tree lies south of the macro row), and no single wire resistance and capacitance for the clock brings them together (r between 0.17 and 0.26 from 19 to 100 ohm/um). The balance at the tree stage therefore cannot see these delays, and the ECO stage's leaf splits cannot undo them, since they lie above the leaves.
 
 Route
