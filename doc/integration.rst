@@ -3,7 +3,7 @@ Lompoc-KC integration notes
 
 Lompoc-KC is a flat ASAP7 hard block with two clocks, two resets, full scan and one supply pair. The sequencer ports lie on the west edge, the operand outputs on the north edge and the AXI4 read port on the south edge. The east edge has no pins. The block comes in two revisions of one netlist. The reduced revision is the base revision with a strip taken off its south part. These notes give what the top level needs to place, connect, time and test the block. The behaviour at the ports is given in the interface specification (Lompoc-KC interface).
 
-Unless another run is named, a figure comes from run base-07, the first routed base revision (frozen RTL at commit 9ac6792), and from the sign-off run on it (Routed pass of the base revision with the spread placement, section Final stage and sign-off run). Run base-10 routed the changed floorplan (macro rows 13 steps below the north edge) on the RTL of commit ce04f69, the first of two changes made after the freeze (Lompoc-KC specification, section RTL freeze), with no router marker, and its sign-off is recorded in Base revision: whole sign-off run on the reworked flow. Its views were written from its final database after the ECO stage renamed 41 nets. Where the new floorplan changes a figure below, the change is noted. The other figures have not yet been taken again from base-10, and they replace those of base-07 once the base is signed off. The reduced revision has its placement on the base's chains, its clock tree and a global route that stopped in its last incremental step (run reduced-09), but its routing and sign-off have not been run.
+Unless another run is named, a figure comes from run base-16, the latest sign-off of the base revision (RTL of commit 277758f, the second of two changes made after the freeze, with the macro rows 13 steps below the north edge). Its setup and hold met at every corner in both modes, but data slew on 32 pins and the project's clock window did not, so the block is not signed off (Base revision: ECO stage and sign-off on base-15's route). Figures marked base-07 come from the first routed base revision and have not been taken again. The reduced revision is routed (run reduced-12) and in its ECO stage (run reduced-13), and its sign-off has not been run.
 
 Hand-off views
 --------------
@@ -56,11 +56,11 @@ The outline was fixed with the RTL freeze. It was sized from the scan-inserted n
      - 242.352 x 120.960 (56 steps)
      - 242.352 x 108.000 (50 steps)
    * - starting utilization
-     - 42.92% (RTL 9ac6792)
-     - 48.42% (RTL ce04f69)
+     - 43.09% (RTL 277758f)
+     - 48.27% (RTL 277758f)
    * - source
-     - run base-07, sign-off
-     - run reduced-03, placed
+     - run base-16, sign-off
+     - run reduced-09, placed
 
 The pin check of run reduced-03 found its die 12.960 um shorter than the base, as the strip gives (Reduced revision on the 13-step band).
 
@@ -79,13 +79,13 @@ Each signal pin is placed at a fixed spot in the floorplan, and the pin placer l
      - pitch
      - pins
      - order
-     - span in base-07
+     - span in base-16
    * - west
      - M4
      - 0.096 um (2 tracks)
      - 394
      - from the north: ``seq0_*``, ``core_clk``, ``core_rst_n``, ``seq1_*``, ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 15
-     - y = 65.724 to 27.420 um
+     - y = 59.244 to 20.940 um
    * - north
      - M5
      - 0.192 um (4 tracks)
@@ -109,7 +109,7 @@ Each pin is 0.024 um wide and reaches 0.24 um into the die. Groups are separated
 
 The pin table in the views (``.pins``) is written from the final database by ``scripts/pin_order.tcl``. It lists each signal pin with its side, its place along the side (from the north on the west and east sides, from the west on the north and south sides), its layer and its centre in um. The supply straps follow as ``grid``. The top should take pin positions from this table rather than from these notes.
 
-From base-08 on, the macro rows lie 13 steps below the north edge instead of 10 (Lompoc-KC specification, section Band above the macros). The west pins start under the rows, and the west group therefore lies 3 steps (6.48 um) further south than in the table of base-07. Run reduced-03, on the 13-step band, placed the west pins from 46.284 to 7.980 um above its south edge, which is 59.244 to 20.940 um in the base die. North and south pins do not depend on the rows.
+The macro rows lie 13 steps below the north edge (Lompoc-KC specification, section Band above the macros), and the west pins start under them. In the reduced revision the west pins lie from 46.284 to 7.980 um above its south edge (run reduced-03), which is 59.244 to 20.940 um in the base die. North and south pins do not depend on the rows.
 
 Clocks
 ------
@@ -132,20 +132,20 @@ The two clocks are asynchronous to each other. All crossings lie inside the bloc
      - 10.0 ns
      - 30 ps
      - 8 ps
-     - 394.3 / 291.0 / 234.8 ps
+     - 453.5 / not read / 273.7 ps
    * - ``fabric_clk``
      - south, M5, west of the AXI group
      - 1.250 ns
      - 10.0 ns
      - 35 ps
      - 8 ps
-     - 248.1 / 179.9 / 141.8 ps
+     - 272.3 / not read / 154.9 ps
 
-The mean register arrivals are the sign-off figures of run base-07, measured from the clock pin on the extracted parasitics. Timing carries 5% on-chip variation, early and late, on cells and nets, and 10% on the macros (see Estimates). The clocks were timed as propagated.
+The mean register arrivals are those of ``make check-clocks`` on the final database of run base-16, measured from the clock pin on the extracted parasitics at SS and FF; the typical corner was not read. Timing carries 5% on-chip variation, early and late, on cells and nets, and 10% on the macros (see Estimates). The clocks were timed as propagated.
 
 Port budgets count from the mean register arrival. An input budget of 450 ps means that the data must reach the pin at most 450 ps after the clock edge reaches the mean register of the block, which is the edge at the clock pin plus the arrival in the table. An output budget of 400 ps leaves the outside 400 ps from the pin to its capturing register, against the next edge at the same point. The top should therefore treat each clock pin of the block as a sink whose insertion delay is the mean register arrival of that clock, and balance its own registers against it.
 
-The registers of a clock do not all see the mean. In base-07, sign-off found port registers up to 73.1 ps from the mean at SS (68 of 2,613 beyond the 50 ps that sign-off allows) and a clock skew of 119.8 ps. Both are open items of that run. From base-08 on, ``make check-clocks`` requires each register to lie within 40 ps of the mean of its clock at SS and FF (Lompoc-KC specification, section Clock tree).
+The registers of a clock do not all see the mean. ``make check-clocks`` requires each register to lie within 40 ps of the mean of its clock at SS and FF (Lompoc-KC specification, section Clock tree). On base-16 ``fabric_clk`` met it (-13.9/+19.2 ps at SS), and ``core_clk`` did not (-35.1/+90.5 ps at SS): its read-port registers lie late, and its port registers lie up to 63.0 ps from the mean at SS.
 
 Port budgets
 ------------
@@ -215,7 +215,7 @@ All flip-flops except the first stages of the synchronizers are scan flip-flops,
 
    * - chains
      - clock
-     - lengths in base-07
+     - lengths in base-16
    * - 0 to 11
      - ``core_clk``
      - 679 (4 chains) and 680 (8 chains)
@@ -223,11 +223,11 @@ All flip-flops except the first stages of the synchronizers are scan flip-flops,
      - ``fabric_clk``
      - 543 (1 chain) and 544 (3 chains)
 
-For a shift, ``scan_en`` and ``test_mode`` are both high and both clocks run at 10 ns (100 MHz). With ``scan_en`` high the clock gates pass each edge. In functional use both inputs are 0, and ``scan_out`` has no meaning. Each scan stage inverts, and a chain of odd length therefore returns its pattern inverted. The length of each chain is given in the chain list (``lompoc_kc.scan_chains.txt``) that ``make scan-netlist`` writes beside the views. In base-07 the scan shift simulation of the final netlist passed on all 16 chains with 780 shift cycles.
+For a shift, ``scan_en`` and ``test_mode`` are both high and both clocks run at 10 ns (100 MHz). With ``scan_en`` high the clock gates pass each edge. In functional use both inputs are 0, and ``scan_out`` has no meaning. Each scan stage inverts, and a chain of odd length therefore returns its pattern inverted. The length of each chain is given in the chain list (``lompoc_kc.scan_chains.txt``) that ``make scan-netlist`` writes beside the views. In base-16 the scan shift simulation of the final netlist passed on all 16 chains with 780 shift cycles.
 
 Only the functional and the shift mode are signed off. A capture cycle with ``test_mode`` high and ``scan_en`` low is not timed.
 
-Base-08 stitches the chains again so that each starts and ends at the registers of its domain nearest its pins, and it gives each scan port a buffer of its own at the pin. Its chain lengths will come from that run.
+Each chain starts and ends at the registers of its domain nearest its pins, and each scan port has a buffer of its own at the pin.
 
 Power
 -----
@@ -239,7 +239,7 @@ The block has one supply pair, ``VDD`` and ``VSS`` (0.63, 0.70 and 0.77 V at SS,
 
    * - layer
      - direction
-     - straps in base-07
+     - straps in base-16
      - extent
    * - M8
      - east-west
@@ -252,14 +252,14 @@ The block has one supply pair, ``VDD`` and ``VSS`` (0.63, 0.70 and 0.77 V at SS,
 
 The M8 pairs count from the south core edge. In the reduced revision they keep their distance from the south edge, not from the north-west corner, and one pair fewer fits. The top connects to the M9 straps from above. Inside, the grid has M1 and M2 rails, an M5/M6 mesh at 5.4 um, M7 straps at 21.6 um, and M5 straps over each macro that join the M4 supply pins of the macros to the M6 mesh. Signals route on M2 to M7 only.
 
-The static drop limit is 3% of the supply on each rail, from the supply of the chip to each cell. Sign-off of base-07 fed the block at its M9 straps and read 1.63% on VDD (11.4 mV) and 1.79% on VSS (12.6 mV) at TT, with 69.4 mW in the workload. In the chip the two levels split the limit between them. The grid of the top may therefore drop at most 1.37% (9.6 mV) on VDD and 1.21% (8.5 mV) on VSS between its supply and the M9 straps of the block. The drop analysis of the flow read 1.80% and 1.82% on the same layout at its own corner, which would leave the top only 1.18%. The floorplan of base-08 changes the placement under the grid, and the drop figures of that run will replace these.
+The static drop limit is 3% of the supply on each rail, from the supply of the chip to each cell. Sign-off of base-16 fed the block at its M9 straps and read 2.03% on VDD (14.2 mV) and 1.97% on VSS (13.8 mV) at TT, with 70.8 mW in the workload. In the chip the two levels split the limit between them. The grid of the top may therefore drop at most 0.97% (6.8 mV) on VDD and 1.03% (7.2 mV) on VSS between its supply and the M9 straps of the block. The drop analysis of the flow read 2.05% and 1.76% on the same layout at its own corner.
 
 Revisions
 ---------
 
 The reduced revision is built from the stitched netlist of the base. The placement and timing repair of the base are not carried over.
 
-- The core loses 6 height steps (12.96 um) at its south end. The die is 12.96 um shorter and starts at 48.42% in run reduced-03.
+- The core loses 6 height steps (12.96 um) at its south end. The die is 12.96 um shorter and starts at 48.27% on RTL 277758f (run reduced-09).
 - South pins keep their x positions and their order on the new south edge.
 - North and west pins keep their positions counted from the north-west corner, as do the macros. In the coordinates of the die their y falls by 12.96 um.
 - The M8 supply straps follow the core height, with 10 in the reduced revision against 12 in the base.
@@ -275,6 +275,6 @@ The SRAM macro ``fakeregfile_128x64`` has a typical Liberty view only. The SDC t
 - the slack of each path into or out of the 16 macros, at all three corners, with the read delay of the macro (218 ps at its typical view) and the setup and hold times at its inputs
 - the advance of about 60 ps of the macro clock pins on the register mean, and the hold buffering of the macro inputs that follows from it (Lompoc-KC specification, section Clock tree)
 - any arc of the Liberty models whose path passes through a macro, at all three corners, as each file states at its top
-- the 41.2 mW of the macros within the 69.4 mW of the base-07 workload, and with it the static drop figures above
+- the 41.2 mW of the macros within the 69.4 mW of the base-07 workload (their share of base-16's 70.8 mW was not read), and with it the static drop figures above
 
 In base-07 no data path runs from an input to a macro or from a macro to an output (checked on its final database at SS), because the inputs end and the outputs start at registers. The port arcs of the base-07 Liberty models therefore do not pass through a macro. The note in each file stands for later layouts.
