@@ -132,7 +132,46 @@ The ECO stage gets a slew residue step after its upsizing: the loads of a net th
 
 For the clock window no fix has been tried yet. The nets that the estimate misses are those that cross the macro row, so the candidates are to balance the tree on a global route of the clock nets instead of the placement estimate, or to give each read-port gate's subtree a branch for each pair channel.
 
+Verdict
+-------
+
+Sign-off's constrained, sdc, exceptions and goals checks passed as well. Its clocks check found two port registers beyond the 50 ps that it allows at SS, and one at TT::
+
+   fail port_skew/func/SS/core_clk: 0.059402 ns (at most 0.05), u_front1.skid_q[104]$_DFF_P_/CLK at 0.4845, mean 0.4251; 2 of 2503 port registers over
+   fail port_skew/func/TT/core_clk: 0.050481 ns (at most 0.05), u_front1.skid_q[104]$_DFF_P_/CLK at 0.3674, mean 0.3169; 1 of 2503 port registers over
+   SIGNOFF FAIL lompoc_kc (not signed off): 25 passed; failed: slack, electrical; open: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``u_front1.skid_q[104]`` takes a west input, but the placer put it at x = 126 um beside its loads, and the tree hangs it alone on a leaf at the end of a 93 um wire from the skid gate's branch at x = 33 um (+98.7 ps before the ECO stage, +59.4 ps after it). The clocks failure counted as open only because the old pending row for clock-pin slew (base-10) still stood; clock-pin slew itself now passes (41.6 ps at SS by the project's check). The slack failure is that pending row for slack, under which nothing fails any more. Both rows are replaced by base-16's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - base-12 (15d09a1)
+     - base-16 (9e3511b)
+   * - setup, worst (SS)
+     - -7.6 ps
+     - +3.1 ps
+   * - hold, worst (FF)
+     - -10.5 ps
+     - +0.5 ps
+   * - data slew over 320 ps
+     - 0 pins
+     - 32 pins at SS
+   * - core_clk window (project check, SS)
+     - -40.5/+41.5 ps
+     - -35.1/+90.5 ps
+   * - port-register skew (SS)
+     - check not finished
+     - 59.4 ps on 2 registers
+   * - IR drop VDD / VSS
+     - passed, figures not recorded
+     - 2.03% / 1.97% at 70.8 mW
+   * - cells (synthesized, final)
+     - 57,379 / 68,131
+     - 56,794 / 67,752
+
 Not checked
 -----------
 
-Sign-off's timing audits (constrained, exceptions and the SDC checks) and its clocks check were still running at SS in both modes when this record was written.
+The slew residue step has not been through a routed run, and neither fix for the clock window nor one for the far port register has been tried. The project's clock check reads SS and FF only, as specified, so the window at TT was not read. No run with ``--record`` was made, since the run did not pass.

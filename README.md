@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-16](runs/base-16-routed.png)
 
-**Status: not signed off; release 1.0 not made.** Run base-16 (`make signoff` of commit 9e3511b, continuing the build of base-15 from its ECO stage) is the latest and best sign-off of the base revision. Setup and hold pass at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Two items miss: data slew on 32 pins at SS (up to 484 ps against 320 ps), 30 of them the loads of one buffer whose net the router took round the macros, and the project's clock window (core_clk -35.1/+90.5 ps at SS against 40 ps), where the read-port registers' subtrees, which join four pair channels across the macros, are routed two to three and a half times longer than the estimate that the tree is balanced on (runs/base-16-signoff.rst). The ECO stage now buffers the far loads of such nets (not yet through a routed run). Sign-off's clocks, SDC, constraint and exception checks had not finished when this was written.
+**Status: not signed off; release 1.0 not made.** Run base-16 (`make signoff` of commit 9e3511b, continuing the build of base-15 from its ECO stage) is the latest and best sign-off of the base revision. Setup and hold pass at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL. Data slew misses on 32 pins at SS (up to 484 ps against 320 ps), 30 of them the loads of one buffer whose net the router took round the macros, and two port registers lie up to 59.4 ps from the clock's mean at SS (limit 50 ps), the worst a west-input register that the placer put 126 um from its pin. Its slack failure was a pending row with nothing left under it, now removed, and the record stays open until a run passes. The project's clock window misses as well (core_clk -35.1/+90.5 ps at SS against 40 ps): the read-port registers' subtrees, which join four pair channels across the macros, are routed two to three and a half times longer than the estimate that the tree is balanced on (runs/base-16-signoff.rst). The ECO stage now buffers the far loads of such nets (not yet through a routed run).
 
 The reduced revision is routed with no violation (reduced-12), and its ECO stage repaired it on its extraction to +6.2 ps of setup and +3.0 ps of hold (reduced-13, runs/reduced-13-eco.rst). Its reroute was killed for memory beside base-16's sign-off and was started again; its views, equivalence, pin check on the final layouts and sign-off have not been run.
 
@@ -23,11 +23,11 @@ Base figures are from run base-16 (commit 9e3511b; synthesis and placement of ru
 | SLVT share | at most 28% of cells | 10.39% of 67,752 cells | not signed off |
 | signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | no router marker before the ECO stage (reduced-12) |
 | data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on 32 pins at SS (up to 484 ps); capacitance and fanout pass | not signed off |
-| cells | about 50,000 | 56,810 synthesized, 67,752 placed and routed | same netlist |
+| cells | about 50,000 | 56,794 synthesized, 67,752 placed and routed | same netlist |
 | SRAM macros | 16 | 16 | 16 |
 | reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
-| clock tree | every register within 40 ps of its clock's mean (specification) | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; clock-pin slew 41.6 ps at SS | not signed off |
+| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; port registers up to 59.4 ps at SS (2 of 2,503); clock-pin slew 41.6 ps at SS | not signed off |
 | pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the placed layouts (reduced-03 against base-09) |
 | equivalence | RTL to netlist; reduced to base | pass | not run |
 | DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | not run |
@@ -75,7 +75,7 @@ Closed:
 - the reference model and the self-checking testbench: all runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (base-16's sign-off, on RTL 277758f);
 - setup and hold at SS, TT and FF in the functional and shift modes, on the final database with extracted parasitics (base-16, the first run to close them); the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
 - routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (2.03% VDD, 1.97% VSS at 70.8 mW);
-- constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained and sdc checks pass on base-10 (base-16's had not finished);
+- constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained, sdc and goals checks pass;
 - every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
 - the four-state check, the scan shift simulation through all 16 chains, start utilization (43.09%) and SLVT share (10.39%); the floorplan check passes on base-16's final layout with the chain links followed through the delay cells (commit b2d9289);
 - the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes), and its route ended with no violation (reduced-12);
@@ -86,7 +86,7 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 
 - data slew: 32 pins over 320 ps at SS, up to 484 ps, 30 of them the far loads of one read-port select buffer whose net was routed round the macros from one pair channel to the next. The ECO stage now gives such loads a buffer of their own (slew residue step), tried on base-15's routed database up to the end of the repair only;
 - the project's clock window: core_clk -35.1/+90.5 ps at SS (limit 40 ps). Leaf splits and delays in the ECO stage (commits ca78d2e, 27e3697) and the tree stage's gate balance have not brought it in, because the late registers hang on read-port subtrees whose upper nets cross the macro row and are routed 2 to 3.6 times longer than the placement estimate that the tree is balanced on. No fix has been tried for that cause yet;
-- sign-off's clocks, sdc, constrained and exceptions checks on base-16 (still running when this was written);
+- port-register skew: 59.4 ps at SS (limit 50 ps) on two registers, the worst `u_front1.skid_q[104]`, a west-input register placed at x = 126 um beside its loads on a one-register leaf 93 um from its branch. No fix has been tried yet;
 - one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 and base-16 together: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 2 h 38 min, views and checks over 2 h), longer than a working session, so base-16 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
 - the reduced revision: its ECO stage (reduced-13) is routing again after being killed for memory, and its views, equivalence to the base, pin check on the final layouts and sign-off have not been run; release 1.0;
