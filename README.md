@@ -45,7 +45,7 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 | `make bench` | `signoff run signoff/lompoc_kc.toml --only lock,design,bench` |
 | `make model` | the two Murphi models of the lock-table protocol |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
-| `make eco` | the ECO stage on the final database into variant `eco`: an input that meets every limit is kept as it is; otherwise clock leaves are split again, slew, setup and hold repaired on the input's own extraction, drivers that are still too slow upsized, and every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
+| `make eco` | the ECO stage on the final database into variant `eco`: an input that meets every limit is kept as it is; otherwise clock leaves are split again, slew, setup and hold repaired on the input's own extraction, drivers that are still too slow upsized, loads still over the slew limit given a buffer at their centre, and every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
 | `make views` | the hand-off views from the final database: netlist, DEF, LEF, SPEF, Liberty at SS, TT and FF, an SDC per mode, GDS and the pin table |
 | `make check-clocks` | every register within 40 ps of its clock's mean arrival at both corners (the clock-tree window of the specification) |
 | `make pin-check REVISION=reduced` | the reduced revision's pins against the base's, pin by pin |
