@@ -40,4 +40,27 @@ The stage removed the wires of 66,052 nets. Its first router pass left 26,166 ma
 
    Out of memory: Killed process 5332 (openroad.bin) total-vm:32268756kB, anon-rss:31016372kB
 
-The stage was started again at 12:47 from the same inputs and reached the same first pass (26,166 markers). Its route, views and checks (start utilization, SLVT share, floorplan and clock checks, the scan shift and four-state simulations, sign-off with equivalence to the base netlist and the [frozen] logic check, and the pin check against base-16's final layout) follow in the same checkout, and their results were not in when this record was written.
+The stage was started again at 12:47 from the same inputs and reached the same first pass. Its router then ran to the end on twelve threads in 2 h 15 min (peak 30.0 GB), with no antenna violation::
+
+   [INFO DRT-0199]   Number of violations = 26166.
+   [INFO DRT-0199]   Number of violations = 3664.
+   [INFO DRT-0199]   Number of violations = 2569.
+   [INFO DRT-0199]   Number of violations = 102.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0963] eco: 0 antenna repair rounds
+   [INFO FLW-0954] eco after: 0 router markers
+
+The flow's final report read 2.11% of drop on VDD and 2.33% on VSS at 73.7 mW, at its own corner.
+
+Pin check on the final layouts
+------------------------------
+
+``make pin-check REVISION=reduced`` compared the reduced revision's final layout with base-16's::
+
+   PASS pin_check: 1677 signal pins (394 west, 962 north, 321 south, 0 east) and 2 supply pins match, die 12.960 um shorter, .../lompoc_kc_reduced/eco/6_final.odb against .../lompoc_kc/eco/6_final.odb
+
+Not run
+-------
+
+The views and the checks (start utilization, SLVT share, floorplan and clock checks, the scan shift and four-state simulations, and sign-off with equivalence to the base netlist and the [frozen] logic check) were started after the pin check, and their results were not in when this record was written.

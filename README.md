@@ -6,7 +6,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** Run base-16 (`make signoff` of commit 9e3511b, continuing the build of base-15 from its ECO stage) is the latest and best sign-off of the base revision. Setup and hold pass at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL. Data slew misses on 32 pins at SS (up to 484 ps against 320 ps), 30 of them the loads of one buffer whose net the router took round the macros, and two port registers lie up to 59.4 ps from the clock's mean at SS (limit 50 ps), the worst a west-input register that the placer put 126 um from its pin. Its slack failure was a pending row with nothing left under it, now removed, and the record stays open until a run passes. The project's clock window misses as well (core_clk -35.1/+90.5 ps at SS against 40 ps): the read-port registers' subtrees, which join four pair channels across the macros, are routed two to three and a half times longer than the estimate that the tree is balanced on (runs/base-16-signoff.rst). The ECO stage now buffers the far loads of such nets (not yet through a routed run).
 
-The reduced revision is routed with no violation (reduced-12), and its ECO stage repaired it on its extraction to +6.2 ps of setup and +3.0 ps of hold (reduced-13, runs/reduced-13-eco.rst). Its reroute was killed for memory beside base-16's sign-off and was started again; its views, equivalence, pin check on the final layouts and sign-off have not been run.
+The reduced revision is routed with no violation (reduced-12), and its ECO stage repaired it on its extraction to +6.2 ps of setup and +3.0 ps of hold (reduced-13, runs/reduced-13-eco.rst). Its reroute, killed once for memory beside base-16's sign-off and started again, ended with no marker and no antenna violation, and the pin check passes on the two final layouts. Its views, equivalence and sign-off have not been run to the end.
 
 ## Targets and results
 
@@ -21,14 +21,14 @@ Base figures are from run base-16 (commit 9e3511b; synthesis and placement of ru
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
 | static IR drop | at most 3% per rail | 2.03% VDD, 1.97% VSS at 70.8 mW (workload activity at TT) | not signed off |
 | SLVT share | at most 28% of cells | 10.39% of 67,752 cells | not signed off |
-| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | no router marker before the ECO stage (reduced-12) |
+| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | no router marker and no antenna violation after the ECO stage (reduced-13); not signed off |
 | data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on 32 pins at SS (up to 484 ps); capacitance and fanout pass | not signed off |
 | cells | about 50,000 | 56,794 synthesized, 67,752 placed and routed | same netlist |
 | SRAM macros | 16 | 16 | 16 |
 | reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
 | clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; port registers up to 59.4 ps at SS (2 of 2,503); clock-pin slew 41.6 ps at SS | not signed off |
-| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the placed layouts (reduced-03 against base-09) |
+| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16) |
 | equivalence | RTL to netlist; reduced to base | pass | not run |
 | DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | not run |
 | LVS | clean | pass | not run |
@@ -89,5 +89,5 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - port-register skew: 59.4 ps at SS (limit 50 ps) on two registers, the worst `u_front1.skid_q[104]`, a west-input register placed at x = 126 um beside its loads on a one-register leaf 93 um from its branch. No fix has been tried yet;
 - one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 and base-16 together: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 2 h 38 min, views and checks over 2 h), longer than a working session, so base-16 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- the reduced revision: its ECO stage (reduced-13) is routing again after being killed for memory, and its views, equivalence to the base, pin check on the final layouts and sign-off have not been run; release 1.0;
+- the reduced revision: its ECO stage (reduced-13) is routed with no marker and its pin check passes on the final layouts, but its views, equivalence to the base and sign-off have not been run to the end; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
