@@ -3,7 +3,7 @@ Lompoc-KC integration notes
 
 Lompoc-KC is a flat ASAP7 hard block with two clocks, two resets, full scan and one supply pair. The sequencer ports lie on the west edge, the operand outputs on the north edge and the AXI4 read port on the south edge. The east edge has no pins. The block comes in two revisions of one netlist. The reduced revision is the base revision with a strip taken off its south part. These notes give what the top level needs to place, connect, time and test the block. The behaviour at the ports is given in the interface specification (Lompoc-KC interface).
 
-Unless another run is named, a figure comes from run base-16, the latest sign-off of the base revision (RTL of commit 277758f, the second of two changes made after the freeze, with the macro rows 13 steps below the north edge). Its setup and hold met at every corner in both modes, but data slew on 32 pins and the project's clock window did not, so the block is not signed off (Base revision: ECO stage and sign-off on base-15's route). Figures marked base-07 come from the first routed base revision and have not been taken again. The reduced revision is routed (run reduced-12) and in its ECO stage (run reduced-13), and its sign-off has not been run.
+Unless another run is named, a figure comes from run base-16, the latest sign-off of the base revision (RTL of commit 277758f, the second of two changes made after the freeze, with the macro rows 13 steps below the north edge). Its setup and hold met at every corner in both modes, but data slew on 32 pins and the project's clock window did not, so the block is not signed off (Base revision: ECO stage and sign-off on base-15's route). Figures marked base-07 come from the first routed base revision and have not been taken again. The reduced revision is routed and through its ECO stage (run reduced-13), and its sign-off has not been run.
 
 Hand-off views
 --------------
@@ -263,7 +263,7 @@ The reduced revision is built from the stitched netlist of the base. The placeme
 - South pins keep their x positions and their order on the new south edge.
 - North and west pins keep their positions counted from the north-west corner, as do the macros. In the coordinates of the die their y falls by 12.96 um.
 - The M8 supply straps follow the core height, with 10 in the reduced revision against 12 in the base.
-- The pin check (``make pin-check``) compares the two layouts pin by pin and fails on a moved, missing or reordered pin. It passed on the placed databases of runs reduced-03 and base-09 with 1,677 signal pins (394 west, 962 north, 321 south) and both supply pins matching. The final layouts have not been compared, since the reduced revision has not been routed.
+- The pin check (``make pin-check``) compares the two layouts pin by pin and fails on a moved, missing or reordered pin. It passed on the placed databases of runs reduced-03 and base-09 with 1,677 signal pins (394 west, 962 north, 321 south) and both supply pins matching. On the final layouts (reduced-13 against base-16) it passed with the same 1,677 signal pins and both supply pins.
 
 The two revisions share the SDC, the port budgets and the pin order. The reduced revision keeps the base's chains, chain list and chain lengths, since it is built from the base's stitched netlist. Timing, drop and power of the reduced revision will come from its own run.
 
