@@ -60,7 +60,24 @@ Pin check on the final layouts
 
    PASS pin_check: 1677 signal pins (394 west, 962 north, 321 south, 0 east) and 2 supply pins match, die 12.960 um shorter, .../lompoc_kc_reduced/eco/6_final.odb against .../lompoc_kc/eco/6_final.odb
 
+Views and checks
+----------------
+
+The views were written from the final database, and the checks were run on it by their make targets::
+
+   PASS start_utilization: 48.27% (12632.9 um2 of cells and macros in 26174.0 um2 of core), target 48%
+   PASS slvt_share: 10.57% (6968 of 65903 cells), limit 28.0%
+   PASS floorplan_check: .../lompoc_kc_reduced/eco/6_final.odb, start 48.27%, 16 macros, 1679 pins, 10331 flops on 16 chains
+   SUMMARY core_clk WC mean 446.4 low -37.3 high +55.4 port 55.4 slew 52.2 buffers 1574
+   FAIL clock_arrivals: core_clk at WC spreads -37.3/+55.4 ps, beyond +-40 ps
+   SUMMARY core_clk BC mean 263.5 low -33.0 high +39.6 port 39.6 slew 43.5 buffers 1574
+   PASS scan_shift: 16 chains, core_clk 12 (lengths 679 x4, 680 x8), fabric_clk 4 (lengths 543, 544 x3), 780 shift cycles, .../lompoc_kc_reduced.v, 223 s
+
+The four-state simulation passed. The clock window misses at SS by 15.4 ps, less than base-16's 50.5 ps, and a port register lies 55.4 ps after the mean there, beyond the 50 ps that sign-off allows, so its clocks check can be expected to fail as the base's did.
+
+Sign-off on ``signoff/lompoc_kc_reduced.toml`` had passed lock, placement, size, structure, design, frozen (the logic of the base's stitched netlist), crossings, grid, lvs, macros, equiv (the final netlist against the base's netlist as its synthesized netlist) and rtl when this record was written. Its timing, electrical, routing, drc, power, ir and function checks had not finished.
+
 Not run
 -------
 
-The views and the checks (start utilization, SLVT share, floorplan and clock checks, the scan shift and four-state simulations, and sign-off with equivalence to the base netlist and the [frozen] logic check) were started after the pin check, and their results were not in when this record was written.
+The rest of the sign-off run, and with it the reduced revision's verdict, was not in when this record was written.
