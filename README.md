@@ -30,7 +30,7 @@ Base figures are from run base-16 (commit 9e3511b; synthesis and placement of ru
 | clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; port registers up to 59.4 ps at SS (2 of 2,503); clock-pin slew 41.6 ps at SS | core_clk -37.3/+55.4 ps at SS, fabric_clk -13.5/+11.1 ps; clock-pin slew 52.2 ps at SS (reduced-13) |
 | pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16) |
 | equivalence | RTL to netlist; reduced to base | pass | pass against the base's stitched netlist, and the frozen logic check passes (reduced-13) |
-| DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | not run |
+| DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | not finished when this was written (reduced-13) |
 | LVS | clean | pass | pass (reduced-13) |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
