@@ -142,6 +142,109 @@ proc report_window {stage} {
 report_window extracted
 set window_limit 35.0
 set leaf_delay_ps 15.0
+
+# GATE TAPS
+# The tree is balanced on the placement estimate, but the routed clock nets
+# of some gated subtrees are two to three times longer than that estimate:
+# on base-16 the read-port gates, whose subtrees cross the macro row, put
+# their registers up to +90 ps from the mean. A clock gate whose registers
+# are late as a group takes its clock one level up the tree, from the input
+# net of the buffer that drives it, where that brings its registers nearer
+# the mean and its enable keeps the margin below.
+proc subtree_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[leaf_is_repeater $inst] || [string match ICG* [$master getName]]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend registers {*}[subtree_registers [$output getNet]]
+            }
+        } else {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set gate_enable_margin_ps 50.0
+set register_arrival [dict create]
+set core_arrivals [clock_pin_arrivals core_clk]
+dict for {iterm arrival} $core_arrivals {
+    dict set register_arrival [[$iterm getInst] getName] $arrival
+}
+set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_arrivals]] / [dict size $core_arrivals]}]
+set gate_taps {}
+set tapped_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set buffer [[$clock_net getFirstOutput] getInst]
+    set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
+    if {$cell eq "NULL" || ![$cell is_buffer]} {
+        continue
+    }
+    set buffer_input ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set buffer_input $iterm
+        }
+    }
+    if {$buffer_input eq ""} {
+        continue
+    }
+    set offsets {}
+    set names {}
+    foreach register [subtree_registers $gated_net] {
+        set name [$register getName]
+        if {[dict exists $register_arrival $name]} {
+            lappend offsets [expr {[dict get $register_arrival $name] - $core_mean}]
+            lappend names $name
+        }
+    }
+    if {![llength $offsets]} {
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    if {$high <= $window_limit} {
+        continue
+    }
+    set shift [expr {[pin_arrival [$inst getName]/CLK]
+                     - [pin_arrival [$buffer getName]/[[$buffer_input getMTerm] getName]]}]
+    set before [expr {max(abs($low), abs($high))}]
+    set after [expr {max(abs($low - $shift), abs($high - $shift))}]
+    set enable_slack [expr {min([get_property [get_pins [$inst getName]/ENA] slack_max],
+                                [get_property [get_pins [$inst getName]/SE] slack_max])}]
+    if {$after >= $before || $enable_slack - $shift < $gate_enable_margin_ps} {
+        utl::info FLW 909 [format "eco: clock gate %s kept, registers %+.1f/%+.1f ps, %+.1f/%+.1f ps one level up, enable slack %.1f ps" \
+                               [$inst getName] $low $high [expr {$low - $shift}] [expr {$high - $shift}] $enable_slack]
+        continue
+    }
+    lappend gate_taps [list $inst $buffer_input]
+    foreach name $names {
+        dict set tapped_registers $name 1
+    }
+    utl::info FLW 908 [format "eco: clock gate %s taken from %s, registers %+.1f/%+.1f ps, %+.1f/%+.1f ps expected, enable slack %.1f ps" \
+                           [$inst getName] [[$buffer_input getNet] getName] $low $high [expr {$low - $shift}] [expr {$high - $shift}] $enable_slack]
+}
 set late_leaves {}
 set early_leaves {}
 foreach clock {core_clk fabric_clk} {
@@ -153,6 +256,9 @@ foreach clock {core_clk fabric_clk} {
     set leaf_low [dict create]
     set leaf_high [dict create]
     dict for {iterm arrival} $arrivals {
+        if {[dict exists $tapped_registers [[$iterm getInst] getName]]} {
+            continue
+        }
         set net [$iterm getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![leaf_is_repeater [$driver getInst]]} {
@@ -251,11 +357,48 @@ utl::info FLW 961 [format "eco: worst setup %.1f ps, hold %.1f ps once the estim
                        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Leaf split
+# A late leaf with one register cannot be split. Its buffer is removed and
+# the register joins the parent net, one stage earlier. On base-15 a skid
+# register that the placer put 93 um from its gate's branch hung on such a
+# leaf, +99.7 ps from the mean on the extraction.
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
 set leaf_buffers 0
+set bypassed 0
 set leaf_nets {}
 foreach entry $split_leaves {
     set net [lindex $entry 0]
     set name [$net getName]
+    set sinks [leaf_sinks $net]
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    if {[lsearch -exact -index 0 $late_leaves $net] >= 0 && [llength $sinks] == 1
+        && [[[lindex $sinks 0] getInst] findITerm CLK] ne "NULL"} {
+        set parent ""
+        foreach iterm [$leaf_buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set parent [$iterm getNet]
+            }
+        }
+        if {$parent ne ""} {
+            set sink [lindex $sinks 0]
+            $sink disconnect
+            $sink connect $parent
+            odb::dbInst_destroy $leaf_buffer
+            odb::dbNet_destroy $net
+            lappend leaf_nets $parent
+            utl::info FLW 917 "eco: clock leaf $name removed, [[$sink getInst] getName] joins [$parent getName]"
+            incr bypassed
+            continue
+        }
+    }
     foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             lappend leaf_nets [$iterm getNet]
@@ -269,6 +412,35 @@ foreach entry $split_leaves {
         lappend leaf_nets [$block findNet ${name}_split$suffix]
     }
 }
+
+# Gate taps
+# A buffer left with no load by the move is removed with its net.
+set removed_buffers 0
+foreach tap $gate_taps {
+    lassign $tap gate buffer_input
+    set clock_iterm [$gate findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set new_net [$buffer_input getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $new_net
+    lappend leaf_nets $new_net
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads} {
+        lappend leaf_nets $old_net
+    } else {
+        set buffer [[$old_net getFirstOutput] getInst]
+        set leaf_nets [lsearch -all -inline -exact -not $leaf_nets $old_net]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        incr removed_buffers
+    }
+}
+utl::info FLW 916 "eco: [llength $gate_taps] clock gates taken one level up, $removed_buffers buffers left without load removed"
 
 # Early leaves
 foreach entry $early_leaves {
@@ -306,7 +478,7 @@ foreach entry $early_leaves {
     lappend leaf_nets $parent $delay_net
 }
 set leaf_nets [lsort -unique $leaf_nets]
-utl::info FLW 960 "eco: $leaf_buffers clock leaf buffers added"
+utl::info FLW 960 "eco: $leaf_buffers clock leaf buffers added, $bypassed removed"
 
 # Drivers of nets that are still over the slew limit get the next stronger
 # cell of the same function. repair_design sizes and buffers on its own wire
