@@ -194,7 +194,9 @@ This takes the same time from stage 3 (address to the macro) and gives it to sta
 
 The west inputs need hold delay at the fast corner even where their capture registers sit at the mean. The budget counts an input's minimum delay from the reference register's early clock, while the capture register's clock is read late, and the timer takes no common path out between the two. At FF that costs about 21 ps (the 10% between early and late on a 215 ps tree), and with the 8 ps uncertainty and 6.5 ps of register hold it outweighs the 14 ps of port buffer and wire. The skid, bundle and header-slot registers also lie up to 12 ps after the mean at SS, so on base-14's tree 345 of the 354 west inputs missed hold by up to 63 ps at FF before repair. With BUFx2, the only buffer that the platform allows, the repair put 1,245 of its 2,292 buffers within 15 um of the west pins, and those gcells overflowed after the global-route repair (runs base-13 and reduced-11). The hold repair may therefore use the platform's LVT delay cells, which stay barred for every other step. It takes HB4xp67, about 30 ps at FF for 1.4 times the area of a BUFx2, and on the same tree it added 1,411 cells, 551 of them within 15 um of the pins, at the same worst setup of +2.0 ps. The resizer gives up on a few endpoints in each call (base-15: one scan link at -24.0 ps after the global-route stage), so the ECO stage puts HB4xp67 cells in front of every endpoint that is still short of its hold margin, as long as its setup slack is at least 100 ps.
 
-Nets that join two pair channels cross the macro row, whose keep-out blocks the lower layers, and the router takes many of them round the macros. The placement estimate follows the Steiner tree straight across, so such a net can be two to three and a half times longer once routed (base-16). For a signal this shows as slew at the far loads: on base-16 one read-port select buffer drove 30 loads in the next channel at up to 484 ps. The ECO stage therefore puts the loads that are still over the slew limit after its upsizing behind a BUFx4 of their own, at their centre, or halfway to the driver where there is one load. For the clock it shows as late read-port registers, whose subtrees join four channels: on base-16 their upper nets carried up to 3.6 times the wire of the estimate, and the register arrivals on the extraction correlate with the estimate's at only r = 0.24 for ``core_clk``. The delay lies above the leaves, so the ECO stage's leaf splits cannot remove it. Meeting the window needs a tree balanced on routed clock nets, or one with a branch for each channel; neither has been tried yet.
+Nets that join two pair channels cross the macro row, whose keep-out blocks the lower layers, and the router takes many of them round the macros. The placement estimate follows the Steiner tree straight across, so such a net can be two to three and a half times longer once routed (base-16). For a signal this shows as slew at the far loads: on base-16 one read-port select buffer drove 30 loads in the next channel at up to 484 ps. The ECO stage therefore puts the loads that are still over the slew limit after its upsizing behind a BUFx4 of their own, at their centre, or halfway to the driver where there is one load. For the clock it shows as late read-port registers, whose subtrees join four channels: on base-16 their upper nets carried up to 3.6 times the wire of the estimate, and the register arrivals on the extraction correlate with the estimate's at only r = 0.24 for ``core_clk``. The delay lies above the leaves, so the ECO stage's leaf splits cannot remove it.
+
+The ECO stage therefore balances the gated subtrees again on the extraction, before its leaf splits count. A clock gate whose latest register lies more than 35 ps after the mean takes its clock from the input net of the buffer that drives it, one level up the tree, if that brings its registers' worst offset from the mean down and its enable and scan-enable setup slack stays at least 50 ps after the shift. A buffer left without load is removed. A late leaf with only one register cannot be split, so its buffer is removed and the register joins the parent net. On base-15's extraction the first rule moved 16 gates (all eight read-port gates, the crossbar and select gates of engine 0's port, and six slot-map gates), and the second freed three skid registers of engine 1, the worst at +98.7 ps. The changed clock nets are estimated, not extracted, until the new route, so the stage's own window after the change (-56.7/+40.7 ps on the estimate) is not the routed figure.
 
 Resets
 ------

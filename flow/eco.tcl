@@ -536,8 +536,10 @@ proc upsize_slew_drivers {report} {
 
 # Slew is repaired again after the hold buffers, which load some of the
 # nets that the first call mended (17 pins up to 334 ps on run base-10).
-# The margin of 5% is kept for the routes of the changed nets.
-repair_design -slew_margin 5 -verbose
+# The margin of 5% is kept for the routes of the changed nets, and for
+# capacitance as well, since every net is routed again: reduced-13 ended
+# with one net at 23.52 fF against its driver's 23.04 fF.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # The split edits the database directly, so the timer keeps the extracted
 # parasitics of each split leaf and its parent net, and repair does not
@@ -559,7 +561,7 @@ report_window estimated
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(FLOW_DIR)/hold_repair.tcl
-repair_design -slew_margin 5 -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
     set count [upsize_slew_drivers $::env(REPORTS_DIR)/6_eco_slew_round$round.rpt]
