@@ -75,9 +75,56 @@ The views were written from the final database, and the checks were run on it by
 
 The four-state simulation passed. The clock window misses at SS by 15.4 ps, less than base-16's 50.5 ps, and a port register lies 55.4 ps after the mean there, beyond the 50 ps that sign-off allows, so its clocks check can be expected to fail as the base's did.
 
-Sign-off on ``signoff/lompoc_kc_reduced.toml`` had passed lock, placement, size, structure, design, frozen (the logic of the base's stitched netlist), crossings, grid, lvs, macros, equiv (the final netlist against the base's netlist as its synthesized netlist) and rtl when this record was written. Its timing, electrical, routing, drc, power, ir and function checks had not finished.
+Sign-off
+--------
+
+The first sign-off run on ``signoff/lompoc_kc_reduced.toml`` was stopped with the session. It was started again on the same build (``make signoff-run REVISION=reduced``, four jobs) and ended in 67 minutes::
+
+   FAIL  electrical   7 of 13 items passed, 1178 s
+   PASS  slack        36 of 36 items passed, 1180 s
+   PASS  drc          3 of 3 items passed, 3406 s
+   FAIL  clocks       15 of 16 items passed, 4015 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL lompoc_kc_reduced (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +0.6 ps
+     - +149.0 ps
+     - +212.1 ps
+   * - hold, func
+     - +1.8 ps
+     - +5.6 ps
+     - +0.5 ps
+   * - setup, shift
+     - +1528.7 ps
+     - +1651.7 ps
+     - +1719.8 ps
+   * - hold, shift
+     - +1.8 ps
+     - +5.6 ps
+     - +0.5 ps
+   * - port registers from the mean, core_clk
+     - 51.8 ps (11 of 2,503 over 50 ps)
+     - 42.4 ps
+     - 37.1 ps
+
+The other figures: data slew 312.8 ps at worst (limit 320 ps), clock-pin slew 45.5 ps at TT, DRC pass with 31,185 markers in stock-class rules, LVS pass, IR drop 2.17% on VDD and 2.23% on VSS at 69.0 mW (workload, TT), routing pass with no open, short or rule violation, 65,903 cells, and equivalence, frozen logic, gate-level simulation, bench, coverage and mutants pass.
+
+Two layout items fail:
+
+- clocks: the port registers of one operand gate (``u_operand0.g_operand[5]``) lie up to 51.8 ps after the mean at SS (limit 50 ps). The ECO stage of this run split and delayed leaves but moved no clock gate. Since commit 5c71bb9 it also takes a clock gate whose group is late one level up the tree, which is meant for such a group.
+- electrical: one net (``_59100_/Y``) carries 23.52 fF at SS against its driver's 23.04 fF. The ECO stage repaired capacitance on the input's extraction with no margin, and every net is routed again. Its capacitance repair now keeps the same 5% margin as its slew repair.
+
+The record item fails because runs/signoff.csv has no row for this configuration, which is written only by a run with ``--record`` once the other items pass.
 
 Not run
 -------
 
-The rest of the sign-off run, and with it the reduced revision's verdict, was not in when this record was written.
+The ECO stage has not been run again with the gate taps and the capacitance margin.

@@ -70,3 +70,4 @@ base-16,9e3511b,sign-off,+3.1,n/a,0.0,+0.5,0,0,n/a,43.09,67752
 reduced-13,1484f28,ECO repair on its extraction,+6.2,n/a,0.0,+3.0,n/a,n/a,n/a,48.27,n/a
 reduced-13,1484f28,ECO reroute (killed for memory in pass 2 after 26166 markers in pass 1),n/a,n/a,n/a,n/a,0,n/a,n/a,48.27,n/a
 reduced-13,1484f28,ECO reroute (started again),n/a,n/a,n/a,n/a,0,0,n/a,48.27,n/a
+reduced-13,1484f28,sign-off,+0.6,n/a,0.0,+0.5,0,0,9713.1,48.27,65903
