@@ -6,7 +6,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** Run base-16 (`make signoff` of commit 9e3511b, continuing the build of base-15 from its ECO stage) is the latest and best sign-off of the base revision. Setup and hold pass at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL. Data slew misses on 32 pins at SS (up to 484 ps against 320 ps), 30 of them the loads of one buffer whose net the router took round the macros, and two port registers lie up to 59.4 ps from the clock's mean at SS (limit 50 ps), the worst a west-input register that the placer put 126 um from its pin. Its slack failure was a pending row with nothing left under it, now removed, and the record stays open until a run passes. The project's clock window misses as well (core_clk -35.1/+90.5 ps at SS against 40 ps): the read-port registers' subtrees, which join four pair channels across the macros, are routed two to three and a half times longer than the estimate that the tree is balanced on (runs/base-16-signoff.rst). The ECO stage now buffers the far loads of such nets (not yet through a routed run).
 
-The reduced revision is routed with no violation (reduced-12), and its ECO stage repaired it on its extraction to +6.2 ps of setup and +3.0 ps of hold (reduced-13, runs/reduced-13-eco.rst). Its reroute, killed once for memory beside base-16's sign-off and started again, ended with no marker and no antenna violation, and the pin check passes on the two final layouts. Its equivalence to the base netlist, the frozen logic check, LVS, start utilization (48.27%) and the scan shift simulation pass, its clock window misses (-37.3/+55.4 ps at SS), and the rest of its sign-off had not finished when this was written (runs/reduced-13-eco.rst).
+The reduced revision's sign-off (reduced-13, runs/reduced-13-eco.rst) passes setup and hold at SS, TT and FF in both modes, DRC, LVS, IR drop, routing, equivalence to the base netlist and the frozen logic check, and the pin check passes on the two final layouts. Its verdict is SIGNOFF FAIL on two items: 11 port registers of one operand gate lie up to 51.8 ps from the clock's mean at SS (limit 50 ps), and one net is 2% over its driver's capacitance limit.
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ Base figures are from run base-16 (commit 9e3511b; synthesis and placement of ru
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
-| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +3.1 ps at SS, +167.7 ps at TT, +250.1 ps at FF | ECO repair: +6.2 ps at SS on its estimate (reduced-13); not signed off |
-| hold, func | met at SS, TT, FF | +2.9 ps at SS, +5.6 ps at TT, +0.5 ps at FF | ECO repair: +3.0 ps at FF on its estimate; not signed off |
-| scan shift (100 MHz) | met | setup +1556.9 ps, hold +2.9 ps at SS (+0.5 ps at FF); the scan shift simulation passes through all 16 chains | not signed off |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +3.1 ps at SS, +167.7 ps at TT, +250.1 ps at FF | +0.6 ps at SS, +149.0 ps at TT, +212.1 ps at FF (reduced-13) |
+| hold, func | met at SS, TT, FF | +2.9 ps at SS, +5.6 ps at TT, +0.5 ps at FF | +1.8 ps at SS, +5.6 ps at TT, +0.5 ps at FF (reduced-13) |
+| scan shift (100 MHz) | met | setup +1556.9 ps, hold +2.9 ps at SS (+0.5 ps at FF); the scan shift simulation passes through all 16 chains | setup +1528.7 ps, hold +1.8 ps at SS (+0.5 ps at FF); the scan shift simulation passes (reduced-13) |
 | starting utilization | 43% base, 48% reduced | 43.09% in the fixed outline | 48.27% (reduced-13, final layout) |
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
-| static IR drop | at most 3% per rail | 2.03% VDD, 1.97% VSS at 70.8 mW (workload activity at TT) | not signed off |
+| static IR drop | at most 3% per rail | 2.03% VDD, 1.97% VSS at 70.8 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 69.0 mW (reduced-13) |
 | SLVT share | at most 28% of cells | 10.39% of 67,752 cells | 10.57% of 65,903 cells (reduced-13) |
-| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | no router marker and no antenna violation after the ECO stage (reduced-13); not signed off |
-| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on 32 pins at SS (up to 484 ps); capacitance and fanout pass | not signed off |
-| cells | about 50,000 | 56,794 synthesized, 67,752 placed and routed | same netlist |
+| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | M2 to M7, no router marker, sign-off's routing check passes (reduced-13) |
+| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on 32 pins at SS (up to 484 ps); capacitance and fanout pass | slew passes (312.8 ps at worst); capacitance 23.52 fF on one net against 23.04 fF; fanout passes (reduced-13) |
+| cells | about 50,000 | 56,794 synthesized, 67,752 placed and routed | base's netlist, 65,903 placed and routed (reduced-13) |
 | SRAM macros | 16 | 16 | 16 |
 | reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
-| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; port registers up to 59.4 ps at SS (2 of 2,503); clock-pin slew 41.6 ps at SS | core_clk -37.3/+55.4 ps at SS, fabric_clk -13.5/+11.1 ps; clock-pin slew 52.2 ps at SS (reduced-13) |
+| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; port registers up to 59.4 ps at SS (2 of 2,503); clock-pin slew 41.6 ps at SS | core_clk -37.3/+55.4 ps at SS, fabric_clk -13.5/+11.1 ps; port registers up to 51.8 ps at SS (11 of 2,503); clock-pin slew 52.2 ps at SS (reduced-13) |
 | pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16) |
 | equivalence | RTL to netlist; reduced to base | pass | pass against the base's stitched netlist, and the frozen logic check passes (reduced-13) |
-| DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | not finished when this was written (reduced-13) |
+| DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | pass (31,185 markers in rules that stock blocks break too, reduced-13) |
 | LVS | clean | pass | pass (reduced-13) |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
@@ -89,5 +89,5 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - port-register skew: 59.4 ps at SS (limit 50 ps) on two registers, the worst `u_front1.skid_q[104]`, a west-input register placed at x = 126 um beside its loads on a one-register leaf 93 um from its branch. No fix has been tried yet;
 - one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 and base-16 together: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 2 h 38 min, views and checks over 2 h), longer than a working session, so base-16 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- the reduced revision: its ECO stage (reduced-13) is routed with no marker and its pin check passes on the final layouts, and equivalence to the base, the frozen logic check and LVS pass; its clock window misses (-37.3/+55.4 ps at SS) and the rest of its sign-off has not finished; release 1.0;
+- the reduced revision: sign-off on reduced-13 passes every item but two and the record. Port registers of one operand gate lie 51.8 ps from the mean at SS (limit 50 ps), and one net carries 23.52 fF against its driver's 23.04 fF. Its clock window misses as well (-37.3/+55.4 ps at SS). The ECO stage's gate taps and capacitance margin are meant for both and have not yet been through a reduced run; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
