@@ -558,6 +558,14 @@ utl::info FLW 966 [format "eco: %d clock nets of split leaves estimated again, w
                        [llength $leaf_nets] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_window estimated
 
+# The budgets' reference register was chosen on the input's tree, and the
+# taps and splits move the mean that it stands for. On base-17, which read
+# the SDC once, sign-off found a west input 6.7 ps short of hold that the
+# repair had met. The SDC is read again on the changed tree.
+source $::env(PROJECT_SDC)
+utl::info FLW 918 [format "eco: SDC read again, worst setup %.1f ps, hold %.1f ps" \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(FLOW_DIR)/hold_repair.tcl
@@ -580,11 +588,18 @@ source $::env(FLOW_DIR)/hold_repair.tcl
 # ps on one, reduced-12: -21.4 ps on seven). Each endpoint still below the
 # margin gets HB4xp67 cells in front of its own pin, up to four, while its
 # setup slack at SS covers them.
-proc hold_residue {margin_ps} {
+proc hold_residue {margin_ps {registers {}}} {
     set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
     set names {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 10000 -endpoint_path_count 1] {
-        lappend names [get_full_name [$path_end pin]]
+        set pin [$path_end pin]
+        if {[dict size $registers]} {
+            set register [get_cells -quiet -of_objects $pin]
+            if {$register eq "" || ![dict exists $registers [[sta::sta_to_db_inst $register] getName]]} {
+                continue
+            }
+        }
+        lappend names [get_full_name $pin]
     }
     set names [lsort -unique $names]
     set inserted 0
@@ -609,6 +624,15 @@ proc hold_residue {margin_ps} {
 }
 set ::hold_residue_index 0
 hold_residue $hold_margin
+
+# The registers under a moved gate are timed on estimated clock nets until
+# the route. On base-17 a scan link between two moved read-port groups lost
+# 11.8 ps of hold from the estimate to sign-off, so their endpoints keep a
+# wider margin.
+set moved_clock_hold_margin 12.0
+if {[dict size $tapped_registers]} {
+    hold_residue $moved_clock_hold_margin $tapped_registers
+}
 
 # Slew residue
 # A net whose loads are still over the slew limit after the upsizing is
