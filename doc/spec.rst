@@ -196,7 +196,7 @@ The west inputs need hold delay at the fast corner even where their capture regi
 
 Nets that join two pair channels cross the macro row, whose keep-out blocks the lower layers, and the router takes many of them round the macros. The placement estimate follows the Steiner tree straight across, so such a net can be two to three and a half times longer once routed (base-16). For a signal this shows as slew at the far loads: on base-16 one read-port select buffer drove 30 loads in the next channel at up to 484 ps. The ECO stage therefore puts the loads that are still over the slew limit after its upsizing behind a BUFx4 of their own, at their centre, or halfway to the driver where there is one load. For the clock it shows as late read-port registers, whose subtrees join four channels: on base-16 their upper nets carried up to 3.6 times the wire of the estimate, and the register arrivals on the extraction correlate with the estimate's at only r = 0.24 for ``core_clk``. The delay lies above the leaves, so the ECO stage's leaf splits cannot remove it.
 
-The ECO stage therefore balances the gated subtrees again on the extraction, before its leaf splits count. A clock gate whose latest register lies more than 35 ps after the mean takes its clock from the input net of the buffer that drives it, one level up the tree, if that brings its registers' worst offset from the mean down and its enable and scan-enable setup slack stays at least 50 ps after the shift. A buffer left without load is removed. A late leaf with only one register cannot be split, so its buffer is removed and the register joins the parent net. On base-15's extraction the first rule moved 16 gates (all eight read-port gates, the crossbar and select gates of engine 0's port, and six slot-map gates), and the second freed three skid registers of engine 1, the worst at +98.7 ps. The changed clock nets are estimated, not extracted, until the new route, so the stage's own window after the change (-56.7/+40.7 ps on the estimate) is not the routed figure.
+The ECO stage therefore balances the gated subtrees again on the extraction, before its leaf splits count. A clock gate whose latest register lies more than 35 ps after the mean takes its clock from the input net of the buffer that drives it, one level up the tree, if that brings its registers' worst offset from the mean down and its enable and scan-enable setup slack stays at least 50 ps after the shift. A buffer left without load is removed. A late leaf with only one register cannot be split, so its buffer is removed and the register joins the parent net. On base-15's extraction the first rule moved 16 gates (all eight read-port gates, the crossbar and select gates of engine 0's port, and six slot-map gates), and the second freed three skid registers of engine 1, the worst at +98.7 ps. The changed clock nets are estimated, not extracted, until the new route, so the stage's own window after the change (-56.7/+40.7 ps on the estimate) is not the routed figure. Routed (base-17), the window was -54.9/+55.4 ps at SS: the late side came in, the spread inside single read-port groups stayed, and two groups landed 18 ps earlier than expected because their new parent net lost a detour in the new route. The moves also shift the mean that the port budgets count from, so the stage reads the SDC again before its repair, and it keeps 12 ps of hold margin at the endpoints under a moved gate, which is what a scan link between two moved groups lost from the estimate to the extraction on base-17.
 
 Resets
 ------

@@ -71,3 +71,6 @@ reduced-13,1484f28,ECO repair on its extraction,+6.2,n/a,0.0,+3.0,n/a,n/a,n/a,48
 reduced-13,1484f28,ECO reroute (killed for memory in pass 2 after 26166 markers in pass 1),n/a,n/a,n/a,n/a,0,n/a,n/a,48.27,n/a
 reduced-13,1484f28,ECO reroute (started again),n/a,n/a,n/a,n/a,0,0,n/a,48.27,n/a
 reduced-13,1484f28,sign-off,+0.6,n/a,0.0,+0.5,0,0,9713.1,48.27,65903
+base-17,5c71bb9,ECO repair on its extraction,+5.3,n/a,0.0,+3.0,n/a,n/a,n/a,43.09,n/a
+base-17,5c71bb9,ECO reroute,n/a,n/a,n/a,n/a,0,0,n/a,43.09,n/a
+base-17,5c71bb9,sign-off,+2.7,n/a,0.0,-8.8,0,0,9890.9,43.09,67513

@@ -2,35 +2,35 @@
 
 Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two SIMD engines, holds 512 vec4 constants in two copies of four banks (16 `fakeregfile_128x64` macros), locks the constant-buffer windows that each clause names in a shared lock table of 16 entries, and fetches missing windows from L2 over an AXI4 read port on an asynchronous fabric clock. Each engine takes one bundle of four reads per clock and delivers fifteen 32-bit operands six cycles later. The block is built flat in ASAP7 with OpenROAD-flow-scripts at 1.0 GHz on `core_clk` (SS, 0.63 V, 100 C, 5% OCV) and 800 MHz on `fabric_clk`.
 
-![routed layout of the base revision, run base-16](runs/base-16-routed.png)
+![routed layout of the base revision, run base-17](runs/base-17-routed.png)
 
-**Status: not signed off; release 1.0 not made.** Run base-16 (`make signoff` of commit 9e3511b, continuing the build of base-15 from its ECO stage) is the latest and best sign-off of the base revision. Setup and hold pass at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL. Data slew misses on 32 pins at SS (up to 484 ps against 320 ps), 30 of them the loads of one buffer whose net the router took round the macros, and two port registers lie up to 59.4 ps from the clock's mean at SS (limit 50 ps), the worst a west-input register that the placer put 126 um from its pin. Its slack failure was a pending row with nothing left under it, now removed, and the record stays open until a run passes. The project's clock window misses as well (core_clk -35.1/+90.5 ps at SS against 40 ps): the read-port registers' subtrees, which join four pair channels across the macros, are routed two to three and a half times longer than the estimate that the tree is balanced on (runs/base-16-signoff.rst). The ECO stage now buffers the far loads of such nets (not yet through a routed run).
+**Status: not signed off; release 1.0 not made.** Run base-17 (`make signoff` of commit 5c71bb9, continuing the build of base-15 from its ECO stage) is the latest sign-off of the base revision (runs/base-17-eco.rst). Its ECO stage took clock gates whose registers were late on the extraction one level up the tree, which brought every port register within 29.0 ps of the mean (base-16: 59.4 ps, over sign-off's 50 ps), and its slew residue step took the data slew misses from 32 pins to one (323.5 ps against 320 ps). Setup passes at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL on hold: 65 endpoints at FF miss by up to 8.8 ps, west inputs whose budgets the stage counted from the old tree's reference register and scan links between moved read-port groups. The stage now reads the SDC again after its tree changes and keeps a 12 ps hold margin under moved gates (commit b9218c6, not yet through a routed run). The project's clock window misses as well (core_clk -54.9/+55.4 ps at SS against 40 ps). Base-16 (runs/base-16-signoff.rst) met hold and missed on slew and port-register skew.
 
 The reduced revision's sign-off (reduced-13, runs/reduced-13-eco.rst) passes setup and hold at SS, TT and FF in both modes, DRC, LVS, IR drop, routing, equivalence to the base netlist and the frozen logic check, and the pin check passes on the two final layouts. Its verdict is SIGNOFF FAIL on two items: 11 port registers of one operand gate lie up to 51.8 ps from the clock's mean at SS (limit 50 ps), and one net is 2% over its driver's capacitance limit.
 
 ## Targets and results
 
-Base figures are from run base-16 (commit 9e3511b; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-16-signoff.rst).
+Base figures are from run base-17 (commit 5c71bb9; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-17-eco.rst). Reduced figures are from run reduced-13 (runs/reduced-13-eco.rst).
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
-| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +3.1 ps at SS, +167.7 ps at TT, +250.1 ps at FF | +0.6 ps at SS, +149.0 ps at TT, +212.1 ps at FF (reduced-13) |
-| hold, func | met at SS, TT, FF | +2.9 ps at SS, +5.6 ps at TT, +0.5 ps at FF | +1.8 ps at SS, +5.6 ps at TT, +0.5 ps at FF (reduced-13) |
-| scan shift (100 MHz) | met | setup +1556.9 ps, hold +2.9 ps at SS (+0.5 ps at FF); the scan shift simulation passes through all 16 chains | setup +1528.7 ps, hold +1.8 ps at SS (+0.5 ps at FF); the scan shift simulation passes (reduced-13) |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +2.7 ps at SS, +200.4 ps at TT, +248.7 ps at FF | +0.6 ps at SS, +149.0 ps at TT, +212.1 ps at FF (reduced-13) |
+| hold, func | met at SS, TT, FF | -6.7 ps at SS, -2.4 ps at TT, -8.8 ps at FF (7, 3 and 65 endpoints); base-16 met it (+2.9, +5.6, +0.5 ps) | +1.8 ps at SS, +5.6 ps at TT, +0.5 ps at FF (reduced-13) |
+| scan shift (100 MHz) | met | setup +1551.3 ps, hold -6.7 ps at SS (-8.8 ps at FF, the same endpoints as in func); the scan shift simulation passes through all 16 chains | setup +1528.7 ps, hold +1.8 ps at SS (+0.5 ps at FF); the scan shift simulation passes (reduced-13) |
 | starting utilization | 43% base, 48% reduced | 43.09% in the fixed outline | 48.27% (reduced-13, final layout) |
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
-| static IR drop | at most 3% per rail | 2.03% VDD, 1.97% VSS at 70.8 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 69.0 mW (reduced-13) |
-| SLVT share | at most 28% of cells | 10.39% of 67,752 cells | 10.57% of 65,903 cells (reduced-13) |
+| static IR drop | at most 3% per rail | 1.85% VDD, 1.93% VSS at 70.2 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 69.0 mW (reduced-13) |
+| SLVT share | at most 28% of cells | 10.43% of 67,513 cells | 10.57% of 65,903 cells (reduced-13) |
 | signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | M2 to M7, no router marker, sign-off's routing check passes (reduced-13) |
-| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on 32 pins at SS (up to 484 ps); capacitance and fanout pass | slew passes (312.8 ps at worst); capacitance 23.52 fF on one net against 23.04 fF; fanout passes (reduced-13) |
-| cells | about 50,000 | 56,794 synthesized, 67,752 placed and routed | base's netlist, 65,903 placed and routed (reduced-13) |
+| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on one pin at SS (323.5 ps); capacitance and fanout pass | slew passes (312.8 ps at worst); capacitance 23.52 fF on one net against 23.04 fF; fanout passes (reduced-13) |
+| cells | about 50,000 | 56,794 synthesized, 67,513 placed and routed | base's netlist, 65,903 placed and routed (reduced-13) |
 | SRAM macros | 16 | 16 | 16 |
 | reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
-| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -35.1/+90.5 ps at SS, fabric_clk -13.9/+19.2 ps; port registers up to 59.4 ps at SS (2 of 2,503); clock-pin slew 41.6 ps at SS | core_clk -37.3/+55.4 ps at SS, fabric_clk -13.5/+11.1 ps; port registers up to 51.8 ps at SS (11 of 2,503); clock-pin slew 52.2 ps at SS (reduced-13) |
-| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16) |
+| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -54.9/+55.4 ps at SS, fabric_clk -13.7/+19.9 ps; port registers within 29.0 ps at SS; clock-pin slew 57.4 ps at TT (limit 60 ps) | core_clk -37.3/+55.4 ps at SS, fabric_clk -13.5/+11.1 ps; port registers up to 51.8 ps at SS (11 of 2,503); clock-pin slew 52.2 ps at SS (reduced-13) |
+| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16; reduced-14 against base-17) |
 | equivalence | RTL to netlist; reduced to base | pass | pass against the base's stitched netlist, and the frozen logic check passes (reduced-13) |
-| DRC | no class beyond a stock block's | pass (33,911 markers in rules that stock blocks break too) | pass (31,185 markers in rules that stock blocks break too, reduced-13) |
+| DRC | no class beyond a stock block's | pass (33,786 markers in rules that stock blocks break too) | pass (31,185 markers in rules that stock blocks break too, reduced-13) |
 | LVS | clean | pass | pass (reduced-13) |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
@@ -45,7 +45,7 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 | `make bench` | `signoff run signoff/lompoc_kc.toml --only lock,design,bench` |
 | `make model` | the two Murphi models of the lock-table protocol |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
-| `make eco` | the ECO stage on the final database into variant `eco`: an input that meets every limit is kept as it is; otherwise clock leaves are split again, slew, setup and hold repaired on the input's own extraction, drivers that are still too slow upsized, loads still over the slew limit given a buffer at their centre, and every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
+| `make eco` | the ECO stage on the final database into variant `eco`: an input that meets every limit is kept as it is; otherwise clock gates whose registers are late are taken one level up the tree, clock leaves are split again, the SDC is read again on the changed tree, slew, capacitance, setup and hold are repaired on the input's own extraction, drivers that are still too slow upsized, loads still over the slew limit given a buffer at their centre, and every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
 | `make views` | the hand-off views from the final database: netlist, DEF, LEF, SPEF, Liberty at SS, TT and FF, an SDC per mode, GDS and the pin table |
 | `make check-clocks` | every register within 40 ps of its clock's mean arrival at both corners (the clock-tree window of the specification) |
 | `make pin-check REVISION=reduced` | the reduced revision's pins against the base's, pin by pin |
@@ -66,28 +66,30 @@ The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-
 
 ## Closed and open
 
-Figures below are from run base-16 unless another run is named.
+Figures below are from run base-17 unless another run is named.
 
 Closed:
 
 - the interface specification, the plan, and the review table, with finding M1 (six clause slots) and the review of the band above the macros (P1 to P9);
 - the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with two changes since, at ce04f69 (runs/rtl-size-load.rst) and 277758f (runs/rtl-gate-enables.rst);
-- the reference model and the self-checking testbench: all runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (base-16's sign-off, on RTL 277758f);
-- setup and hold at SS, TT and FF in the functional and shift modes, on the final database with extracted parasitics (base-16, the first run to close them); the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
-- routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (2.03% VDD, 1.97% VSS at 70.8 mW);
+- the reference model and the self-checking testbench: all runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (base-17's sign-off, on RTL 277758f);
+- setup at SS, TT and FF in the functional and shift modes on the final database with extracted parasitics (base-17), and hold as well on base-16, the first run to close both; the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
+- routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (1.85% VDD, 1.93% VSS at 70.2 mW);
 - constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained, sdc and goals checks pass;
 - every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
-- the four-state check, the scan shift simulation through all 16 chains, start utilization (43.09%) and SLVT share (10.39%); the floorplan check passes on base-16's final layout with the chain links followed through the delay cells (commit b2d9289);
+- the four-state check, the scan shift simulation through all 16 chains, start utilization (43.09%) and SLVT share (10.43%); the floorplan check passes on base-17's final layout, with the chain links followed through the delay cells (commit b2d9289);
+- port-register skew: every port register within 29.0 ps of the mean at SS (limit 50 ps), once the ECO stage moved late clock gates up the tree and removed the one-register leaf of `u_front1.skid_q[104]` (base-17);
 - the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes), and its route ended with no violation (reduced-12);
 - the gate-enable equivalence proof on RTL 277758f against the RTL before the change (2,938 points, runs/rtl-gate-enables.rst);
 - hand-off views at SS, TT and FF with per-mode SDC and pin table (each Liberty view written with its own corner alone), and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- data slew: 32 pins over 320 ps at SS, up to 484 ps, 30 of them the far loads of one read-port select buffer whose net was routed round the macros from one pair channel to the next. The ECO stage now gives such loads a buffer of their own (slew residue step), tried on base-15's routed database up to the end of the repair only;
-- the project's clock window: core_clk -35.1/+90.5 ps at SS (limit 40 ps). Leaf splits and delays in the ECO stage (commits ca78d2e, 27e3697) and the tree stage's gate balance have not brought it in, because the late registers hang on read-port subtrees whose upper nets cross the macro row and are routed 2 to 3.6 times longer than the placement estimate that the tree is balanced on. No fix has been tried for that cause yet;
-- port-register skew: 59.4 ps at SS (limit 50 ps) on two registers, the worst `u_front1.skid_q[104]`, a west-input register placed at x = 126 um beside its loads on a one-register leaf 93 um from its branch. No fix has been tried yet;
-- one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 and base-16 together: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 2 h 38 min, views and checks over 2 h), longer than a working session, so base-16 continued base-15's build by stage reuse;
+- hold on base-17: -6.7 ps at SS, -8.8 ps at FF (65 endpoints), west inputs counted from the old tree's reference register and scan links between moved read-port groups. The ECO stage reads the SDC again after its tree changes and keeps 12 ps of hold margin under moved gates (commit b9218c6), probed up to its repair only;
+- data slew: one pin at 323.5 ps at SS (limit 320 ps), down from 32 pins on base-16 with the slew residue step;
+- the project's clock window: core_clk -54.9/+55.4 ps at SS (limit 40 ps). This is the third fix tried: the tree stage's gate balance, the ECO stage's leaf splits and delays (commits ca78d2e, 27e3697) and its gate taps (commit 5c71bb9). The late side came in from +90.5 ps, but a read-port group's registers spread over four pair channels (68 ps within one group), and upper clock nets that the new route takes without their old detour move whole groups by up to 37 ps;
+- clock-pin slew 57.4 ps at TT, under sign-off's 60 ps but close, at `u_front1.skid_q[104]`, whose leaf buffer the ECO stage removed; the register still sits beside its loads far from its gate's branch;
+- one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 to base-17: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 1 h 43 min to 2 h 38 min, views and checks about 1 h 30 min), longer than a working session, so base-16 and base-17 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- the reduced revision: sign-off on reduced-13 passes every item but two and the record. Port registers of one operand gate lie 51.8 ps from the mean at SS (limit 50 ps), and one net carries 23.52 fF against its driver's 23.04 fF. Its clock window misses as well (-37.3/+55.4 ps at SS). The ECO stage's gate taps and capacitance margin are meant for both and have not yet been through a reduced run; release 1.0;
+- the reduced revision: sign-off on reduced-13 passes every item but two and the record. Port registers of one operand gate lie 51.8 ps from the mean at SS (limit 50 ps), and one net carries 23.52 fF against its driver's 23.04 fF. Its clock window misses as well (-37.3/+55.4 ps at SS). Run reduced-14, its ECO stage again with the gate taps and the capacitance margin (commit a5bd643), is described in runs/reduced-14-eco.rst; release 1.0;
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
