@@ -74,3 +74,6 @@ reduced-13,1484f28,sign-off,+0.6,n/a,0.0,+0.5,0,0,9713.1,48.27,65903
 base-17,5c71bb9,ECO repair on its extraction,+5.3,n/a,0.0,+3.0,n/a,n/a,n/a,43.09,n/a
 base-17,5c71bb9,ECO reroute,n/a,n/a,n/a,n/a,0,0,n/a,43.09,n/a
 base-17,5c71bb9,sign-off,+2.7,n/a,0.0,-8.8,0,0,9890.9,43.09,67513
+reduced-14,a5bd643,ECO repair on its extraction,+6.2,n/a,0.0,+3.0,n/a,n/a,n/a,48.27,n/a
+reduced-14,a5bd643,ECO reroute,n/a,n/a,n/a,n/a,0,0,n/a,48.27,n/a
+reduced-14,a5bd643,sign-off,+0.9,n/a,0.0,+0.8,0,0,9709.4,48.27,65887

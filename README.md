@@ -6,32 +6,32 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 **Status: not signed off; release 1.0 not made.** Run base-17 (`make signoff` of commit 5c71bb9, continuing the build of base-15 from its ECO stage) is the latest sign-off of the base revision (runs/base-17-eco.rst). Its ECO stage took clock gates whose registers were late on the extraction one level up the tree, which brought every port register within 29.0 ps of the mean (base-16: 59.4 ps, over sign-off's 50 ps), and its slew residue step took the data slew misses from 32 pins to one (323.5 ps against 320 ps). Setup passes at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL on hold: 65 endpoints at FF miss by up to 8.8 ps, west inputs whose budgets the stage counted from the old tree's reference register and scan links between moved read-port groups. The stage now reads the SDC again after its tree changes and keeps a 12 ps hold margin under moved gates (commit b9218c6, not yet through a routed run). The project's clock window misses as well (core_clk -54.9/+55.4 ps at SS against 40 ps). Base-16 (runs/base-16-signoff.rst) met hold and missed on slew and port-register skew.
 
-The reduced revision's sign-off (reduced-13, runs/reduced-13-eco.rst) passes setup and hold at SS, TT and FF in both modes, DRC, LVS, IR drop, routing, equivalence to the base netlist and the frozen logic check, and the pin check passes on the two final layouts. Its verdict is SIGNOFF FAIL on two items: 11 port registers of one operand gate lie up to 51.8 ps from the clock's mean at SS (limit 50 ps), and one net is 2% over its driver's capacitance limit.
+The reduced revision's sign-off (reduced-14, runs/reduced-14-eco.rst) passes setup and hold at SS, TT and FF in both modes, port-register skew (33.5 ps), DRC, LVS, IR drop, routing, equivalence to the base netlist and the frozen logic check, and the pin check passes against base-17's final layout. The project's clock window holds (-35.2/+36.5 ps at SS). Its verdict is SIGNOFF FAIL only because the clocks check found a pending row with nothing under it (now removed); what is left open is data slew on 11 pins, 6.8 ps over the 320 ps limit at SS after the new route, and the record.
 
 ## Targets and results
 
-Base figures are from run base-17 (commit 5c71bb9; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-17-eco.rst). Reduced figures are from run reduced-13 (runs/reduced-13-eco.rst).
+Base figures are from run base-17 (commit 5c71bb9; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-17-eco.rst). Reduced figures are from run reduced-14 (runs/reduced-14-eco.rst).
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
-| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +2.7 ps at SS, +200.4 ps at TT, +248.7 ps at FF | +0.6 ps at SS, +149.0 ps at TT, +212.1 ps at FF (reduced-13) |
-| hold, func | met at SS, TT, FF | -6.7 ps at SS, -2.4 ps at TT, -8.8 ps at FF (7, 3 and 65 endpoints); base-16 met it (+2.9, +5.6, +0.5 ps) | +1.8 ps at SS, +5.6 ps at TT, +0.5 ps at FF (reduced-13) |
-| scan shift (100 MHz) | met | setup +1551.3 ps, hold -6.7 ps at SS (-8.8 ps at FF, the same endpoints as in func); the scan shift simulation passes through all 16 chains | setup +1528.7 ps, hold +1.8 ps at SS (+0.5 ps at FF); the scan shift simulation passes (reduced-13) |
-| starting utilization | 43% base, 48% reduced | 43.09% in the fixed outline | 48.27% (reduced-13, final layout) |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +2.7 ps at SS, +200.4 ps at TT, +248.7 ps at FF | +0.9 ps at SS, +148.0 ps at TT, +211.5 ps at FF |
+| hold, func | met at SS, TT, FF | -6.7 ps at SS, -2.4 ps at TT, -8.8 ps at FF (7, 3 and 65 endpoints); base-16 met it (+2.9, +5.6, +0.5 ps) | +1.6 ps at SS, +5.4 ps at TT, +0.8 ps at FF |
+| scan shift (100 MHz) | met | setup +1551.3 ps, hold -6.7 ps at SS (-8.8 ps at FF, the same endpoints as in func); the scan shift simulation passes through all 16 chains | setup +1533.9 ps, hold +1.6 ps at SS (+0.8 ps at FF); the scan shift simulation passes |
+| starting utilization | 43% base, 48% reduced | 43.09% in the fixed outline | 48.27% (final layout) |
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
-| static IR drop | at most 3% per rail | 1.85% VDD, 1.93% VSS at 70.2 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 69.0 mW (reduced-13) |
-| SLVT share | at most 28% of cells | 10.43% of 67,513 cells | 10.57% of 65,903 cells (reduced-13) |
-| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | M2 to M7, no router marker, sign-off's routing check passes (reduced-13) |
-| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on one pin at SS (323.5 ps); capacitance and fanout pass | slew passes (312.8 ps at worst); capacitance 23.52 fF on one net against 23.04 fF; fanout passes (reduced-13) |
-| cells | about 50,000 | 56,794 synthesized, 67,513 placed and routed | base's netlist, 65,903 placed and routed (reduced-13) |
+| static IR drop | at most 3% per rail | 1.85% VDD, 1.93% VSS at 70.2 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 68.9 mW |
+| SLVT share | at most 28% of cells | 10.43% of 67,513 cells | 10.58% of 65,887 cells |
+| signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | M2 to M7, no router marker, sign-off's routing check passes |
+| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on one pin at SS (323.5 ps); capacitance and fanout pass | slew over 320 ps on 11 pins at SS (326.8 ps); capacitance (22.18 fF at worst against 23.04 fF) and fanout pass |
+| cells | about 50,000 | 56,794 synthesized, 67,513 placed and routed | base's netlist, 65,887 placed and routed |
 | SRAM macros | 16 | 16 | 16 |
 | reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
 | request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
-| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -54.9/+55.4 ps at SS, fabric_clk -13.7/+19.9 ps; port registers within 29.0 ps at SS; clock-pin slew 57.4 ps at TT (limit 60 ps) | core_clk -37.3/+55.4 ps at SS, fabric_clk -13.5/+11.1 ps; port registers up to 51.8 ps at SS (11 of 2,503); clock-pin slew 52.2 ps at SS (reduced-13) |
+| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -54.9/+55.4 ps at SS, fabric_clk -13.7/+19.9 ps; port registers within 29.0 ps at SS; clock-pin slew 57.4 ps at TT (limit 60 ps) | core_clk -35.2/+36.5 ps at SS, -31.4/+24.9 ps at FF, fabric_clk -12.0/+11.3 ps; port registers within 33.5 ps at SS; clock-pin slew 45.1 ps at TT |
 | pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16; reduced-14 against base-17) |
-| equivalence | RTL to netlist; reduced to base | pass | pass against the base's stitched netlist, and the frozen logic check passes (reduced-13) |
-| DRC | no class beyond a stock block's | pass (33,786 markers in rules that stock blocks break too) | pass (31,185 markers in rules that stock blocks break too, reduced-13) |
-| LVS | clean | pass | pass (reduced-13) |
+| equivalence | RTL to netlist; reduced to base | pass | pass against the base's stitched netlist, and the frozen logic check passes |
+| DRC | no class beyond a stock block's | pass (33,786 markers in rules that stock blocks break too) | pass (31,144 markers in rules that stock blocks break too) |
+| LVS | clean | pass | pass |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
 
@@ -79,6 +79,7 @@ Closed:
 - every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
 - the four-state check, the scan shift simulation through all 16 chains, start utilization (43.09%) and SLVT share (10.43%); the floorplan check passes on base-17's final layout, with the chain links followed through the delay cells (commit b2d9289);
 - port-register skew: every port register within 29.0 ps of the mean at SS (limit 50 ps), once the ECO stage moved late clock gates up the tree and removed the one-register leaf of `u_front1.skid_q[104]` (base-17);
+- the reduced revision's setup and hold at every corner and mode, port-register skew (33.5 ps), clock window (-35.2/+36.5 ps at SS), capacitance, DRC, LVS, IR drop, equivalence to the base netlist and the pin check on the final layouts (reduced-14);
 - the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes), and its route ended with no violation (reduced-12);
 - the gate-enable equivalence proof on RTL 277758f against the RTL before the change (2,938 points, runs/rtl-gate-enables.rst);
 - hand-off views at SS, TT and FF with per-mode SDC and pin table (each Liberty view written with its own corner alone), and the integration notes.
@@ -91,5 +92,5 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - clock-pin slew 57.4 ps at TT, under sign-off's 60 ps but close, at `u_front1.skid_q[104]`, whose leaf buffer the ECO stage removed; the register still sits beside its loads far from its gate's branch;
 - one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 to base-17: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 1 h 43 min to 2 h 38 min, views and checks about 1 h 30 min), longer than a working session, so base-16 and base-17 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- the reduced revision: sign-off on reduced-13 passes every item but two and the record. Port registers of one operand gate lie 51.8 ps from the mean at SS (limit 50 ps), and one net carries 23.52 fF against its driver's 23.04 fF. Its clock window misses as well (-37.3/+55.4 ps at SS). Run reduced-14, its ECO stage again with the gate taps and the capacitance margin (commit a5bd643), is described in runs/reduced-14-eco.rst; release 1.0;
+- the reduced revision (reduced-14): data slew on 11 pins at SS, up to 326.8 ps against 320 ps, after the ECO stage's new route; the record; release 1.0. Its ECO stage did not yet read the SDC a second time (commit b9218c6);
 - the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
