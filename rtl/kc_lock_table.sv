@@ -196,7 +196,10 @@ module kc_lock_table
 
   // ARBITER
   // Allocations and packets of both engines share one grant a cycle. Priority passes to the
-  // other engine after every cycle in which both ask, starting with engine 0 after reset.
+  // other engine after every cycle in which both ask, starting with engine 0 after reset. A miss
+  // asks only in a cycle in which it can allocate, so a turn is never spent on a miss that would
+  // have to wait for a victim or for the fill request register.
+  logic [1:0] allocation_ready;
   logic [1:0] request;
   logic [1:0] grant;
   logic       priority_q;                             // engine 1 goes first
@@ -210,7 +213,7 @@ module kc_lock_table
   logic [LOCK_ENTRIES-1:0] victim;
   logic [ENTRY_BITS-1:0]   victim_entry;
 
-  assign request = allocation_request | packet_request;
+  assign request = allocation_ready | packet_request;
   assign grant[0] = request[0] && (!request[1] || !priority_q);
   assign grant[1] = request[1] && (!request[0] || priority_q);
   assign packet_grant = grant & packet_request;
@@ -219,11 +222,13 @@ module kc_lock_table
   assign allocation_tag = allocation_engine ? miss_tag[1] : miss_tag[0];
   assign allocation_beyond = allocation_engine ? miss_beyond[1] : miss_beyond[0];
 
-  // A granted allocation waits for a victim, and for room in the fill request register
-  // when its window has to be fetched.
+  // A miss needs a victim, and room in the fill request register when its window has to be
+  // fetched. The register loads the burst address in the cycle after a fetch, so a fetching miss
+  // can allocate at most every second cycle.
   assign request_space = !request_valid_q || (fill_request_valid && fill_request_ready);
   for (genvar e = 0; e < 2; e++) begin : g_allocation
-    assign engine_allocation[e] = grant[e] && allocation_request[e] && victim_found && (miss_beyond[e] || request_space);
+    assign allocation_ready[e] = allocation_request[e] && victim_found && (miss_beyond[e] || request_space);
+    assign engine_allocation[e] = grant[e] && allocation_ready[e];
   end
 
   assign allocation = |engine_allocation;
@@ -259,6 +264,26 @@ module kc_lock_table
     end
   end
 
+  // STARVED ENGINES
+  // An engine whose miss found no victim in the last cycle keeps the other engine's hits from
+  // locking. The other engine's locked clauses then run and release, and since the two clauses at
+  // the search ports hold at most six locks, an entry becomes allocatable. Without this, one
+  // engine's overlapping clauses can lock every released entry again and hold off the other
+  // engine's miss for as long as they keep coming.
+  logic [1:0] starved_q;
+  logic [1:0] lock_allowed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starved_q <= '0;
+    end else begin
+      starved_q <= allocation_request & ~{2{victim_found}};
+    end
+  end
+
+  assign lock_allowed[0] = !starved_q[1];
+  assign lock_allowed[1] = !starved_q[0];
+
   // LOCKS FROM THE SEARCH PORTS
   // A granted packet holds both search ports, so no hit takes effect in its cycle.
   logic [1:0][LOCK_ENTRIES-1:0] entry_hit;
@@ -266,7 +291,7 @@ module kc_lock_table
 
   for (genvar e = 0; e < 2; e++) begin : g_lock
     for (genvar k = 0; k < WINDOWS; k++) begin : g_window
-      assign window_hit_lock[e][k] = window_hit_any[e][k] && !packet_granted;
+      assign window_hit_lock[e][k] = window_hit_any[e][k] && lock_allowed[e] && !packet_granted;
       assign window_entry[e][k] = window_hit_any[e][k] ? window_hit_entry[e][k] : victim_entry;
     end
 
@@ -279,7 +304,7 @@ module kc_lock_table
       end
     end
 
-    assign entry_hit[e] = hit;
+    assign entry_hit[e] = hit & {LOCK_ENTRIES{lock_allowed[e]}};
   end
 
   assign entry_hit_now = entry_hit[0] | entry_hit[1];
