@@ -9,11 +9,11 @@ unset_dont_use $hold_delay_cells
 
 # One call of repair_timing -hold stops at its buffer cap or at an endpoint
 # that it cannot mend (RSZ-0066), with misses left that a further call
-# still reduces. It is called again while the worst hold slack gains at
-# least 1 ps, up to HOLD_REPAIR_ROUNDS calls.
+# still reduces. It is called again while the worst hold slack is below
+# the margin and gains at least 1 ps, up to HOLD_REPAIR_ROUNDS calls.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 for {set round 1} {$round <= $::env(HOLD_REPAIR_ROUNDS)} {incr round} {
-    if {$hold_before >= 0} {
+    if {$hold_before >= $::env(HOLD_SLACK_MARGIN)} {
         break
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
