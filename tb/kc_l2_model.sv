@@ -126,7 +126,9 @@ module kc_l2_model
     // RESET
     // The ports must be quiet from the third edge after the pin falls until
     // the first edge after it rises. A beat taken at the edge where the L2
-    // resets has crossed, so it counts, and it ends its burst if it is the last.
+    // resets counts as a beat of its burst, and ends it if it is the last.
+    // One taken at the second edge may still be dropped by the core side, so
+    // its burst may then be requested again.
     if (!fabric_rst_n)
       low_edges++;
     if (low_edges >= 3 && (axi_arvalid || axi_rready))
@@ -138,6 +140,10 @@ module kc_l2_model
           $display("%0t: L2 beat of id %0d, rlast %0d, taken at edge %0d of a fabric reset", $realtime, shown_id, axi_rlast, low_edges);
           crossed_beats++;
           crossed_last += axi_rlast;
+        end
+        if (showing && axi_rready && !shown_stray && axi_rlast && low_edges >= 2) begin
+          automatic int i = find_burst(shown_id);
+          events.push_back('{DROPPABLE, shown_id, bursts[i].address, bursts[i].generation, 0, $realtime});
         end
         if (showing && axi_rready)
           take_beat();

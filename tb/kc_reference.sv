@@ -27,7 +27,7 @@ package kc_reference;
     address_t address;
   } request_t;
 
-  typedef enum int {REQUEST, END, ABANDON} l2_event_kind_t;
+  typedef enum int {REQUEST, END, ABANDON, DROPPABLE} l2_event_kind_t;
 
   typedef struct {
     l2_event_kind_t kind;

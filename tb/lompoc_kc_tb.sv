@@ -233,6 +233,9 @@ module lompoc_kc_tb;
           model.fill_done(ev.id);
         end
       end
+      DROPPABLE: begin
+        fetched[ev.address] = 0;
+      end
       ABANDON: begin
         fetched[ev.address] = 0;
         if (!old_burst[ev.id] && core_rst_n)
