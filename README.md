@@ -92,5 +92,5 @@ Open (each with its figure in signoff/pending where `signoff` judges it):
 - clock-pin slew 57.4 ps at TT, under sign-off's 60 ps but close, at `u_front1.skid_q[104]`, whose leaf buffer the ECO stage removed; the register still sits beside its loads far from its gate's branch;
 - one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 to base-17: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 1 h 43 min to 2 h 38 min, views and checks about 1 h 30 min), longer than a working session, so base-16 and base-17 continued base-15's build by stage reuse;
 - only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- the reduced revision (reduced-14): data slew on 11 pins at SS, up to 326.8 ps against 320 ps, after the ECO stage's new route; the record; release 1.0. Its ECO stage did not yet read the SDC a second time (commit b9218c6);
-- the locked limits give `cells = 100000`, while the requirements estimate about 50,000 cells, so the size check is looser than the requirement.
+- the reduced revision (reduced-14): data slew on 11 pins at SS, up to 326.8 ps against 320 ps, after the ECO stage's new route. Its ECO stage did not yet read the SDC a second time (commit b9218c6);
+- the record of both revisions (runs/signoff.csv), which a sign-off run with `--record` writes once everything else passes, and release 1.0.
