@@ -60,7 +60,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R10
      - The IR plan used a quarter of the macro current and would have counted 2 mW per macro on top of the Liberty figure.
      - medium
-     - ``rclk`` gated per bank, ``wclk`` by the refill write; no extra macro power in the analysis; two VDD and two VSS M5 straps over each macro
+     - ``rclk`` gated per bank, ``wclk`` by the refill write; no extra macro power in the analysis; four VDD and four VSS M5 straps over each macro
      - sign-off ``power`` and ``ir`` on the workload
    * - R11
      - A strip of 11.77 um is 43.6 rows and 245.2 M4 pitches, so pins and flipped macros held from the north-west corner fall off grid in one revision.

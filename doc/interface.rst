@@ -243,7 +243,7 @@ Descriptor writes and invalidations
 
 These packets take effect in order with the same engine's headers: after every earlier header of that engine has been looked up and locked, and before any later header is looked up. While one waits, ``seqN_clause_ready`` is low. A descriptor write replaces base and size and marks every entry of that buffer stale. An invalidate window marks the entry that holds that window stale; an invalidate buffer marks every entry of the buffer stale.
 
-A stale entry is never hit and never chosen as a victim. A clause that already holds it keeps reading it, and a clause queued with it still issues once it is resident. An entry that is filling when it is marked stale finishes its burst and stays stale. A stale entry becomes free when no clause holds it and its burst has ended. The next header that names the window misses and gets a new entry, so it reads the data fetched after the packet.
+A stale entry is never hit and never chosen as a victim. A clause that already holds it keeps reading it, and a clause queued with it still issues once it is resident. An entry that is filling when it is marked stale finishes its burst and stays stale. A stale entry becomes free at the edge after which no clause holds it and its burst has ended. The next header that names the window misses and gets a new entry, so it reads the data fetched after the packet.
 
 Bundle interface
 ----------------
@@ -278,9 +278,9 @@ A bundle is served in passes, one per cycle. In each pass every bank serves its 
 Acceptance and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``seqN_bundle_ready`` is high when the clause of the next bundle has issued, the front end's skid register is empty, and the core domain is not in reset. A bundle that arrives while an earlier one is still replaying waits in the skid register, and ready then falls for the following cycle. The first bundle of a clause is taken after the last bundle of the clause before without a gap if the new clause has issued.
+``seqN_bundle_ready`` is high when the clause of the next bundle has issued, the front end's skid register is empty, and the core domain is not in reset. A bundle that arrives while an earlier one is still replaying waits in the skid register, and ready is low from the following edge up to and including the edge at which it leaves the skid register. The first bundle of a clause is taken after the last bundle of the clause before without a gap if the new clause has issued.
 
-If a bundle is taken at rising edge n, its operands are on ``aluN_operand`` and ``aluN_operand_valid`` is high when the ALU samples at edge n + 6 + R + W, where R is the number of replay cycles of the bundle and W the number of cycles it waited in the skid register behind an earlier bundle. A conflict-free bundle taken into an empty front end therefore gives its operands after exactly 6 cycles. Operands leave in the order the bundles were taken, one bundle for each cycle in which ``aluN_operand_valid`` is high. The ALU must take them by ``aluN_operand_valid``. While it is low, ``aluN_operand`` holds the operands of the last bundle (after power-up it is undefined until the first bundle).
+If a bundle is taken at rising edge n, its operands are on ``aluN_operand`` and ``aluN_operand_valid`` is high when the ALU samples at edge n + 6 + R + W, where R is the number of replay cycles of the bundle and W the number of cycles it waited in the skid register behind an earlier bundle. A conflict-free bundle taken into an empty front end therefore gives its operands after exactly 6 cycles. Operands leave in the order the bundles were taken, one bundle for each cycle in which ``aluN_operand_valid`` is high. The ALU must take them by ``aluN_operand_valid``. While it is low, ``aluN_operand`` holds the operands of the last bundle (after power-up or a core reset it is undefined until the first bundle).
 
 With every clause issued and no conflicts, each engine takes one bundle per cycle, which is eight reads per cycle for the block.
 
@@ -294,7 +294,7 @@ AXI read port
 
 Each fetch is one burst: ``axi_arlen`` = 15, ``axi_arid`` = the entry, ``axi_araddr`` = the window's byte address, with the AXI4 defaults for the signals that are not ports (32-byte beats, INCR). Once ``axi_arvalid`` is high, address, ID and length are held with ``axi_arvalid`` high until ``axi_arready``, except during a fabric reset. Bursts are requested in allocation order, at most one per entry at a time.
 
-Beat k of a burst carries constants 2k (``axi_rdata[127:0]``) and 2k + 1 (``axi_rdata[255:128]``). Beats of different IDs may interleave in any order, and each entry counts its own beats. A response other than OKAY or EXOKAY on any beat marks the whole window to read as zero. The entry stays filling until the beat with ``axi_rlast``, whatever the responses, and only then becomes resident. A beat whose ID names an entry that is not filling is dropped.
+Beat k of a burst carries constants 2k (``axi_rdata[127:0]``) and 2k + 1 (``axi_rdata[255:128]``). Beats of different IDs may interleave in any order, and each entry counts its own beats. A response other than OKAY or EXOKAY on any beat of the burst that completes the window marks the whole window to read as zero. Beats of a burst abandoned by a fabric reset do not count. The entry stays filling until the beat with ``axi_rlast``, whatever the responses, and only then becomes resident. A beat whose ID names an entry that is not filling is dropped.
 
 Meetings on one resource
 ------------------------
@@ -308,6 +308,8 @@ Meetings on one resource
      - one allocation: the allocator's round robin picks the engine (engine 0 first after a reset, then alternating among the cycles in which both ask); the other engine hits the new entry in the next cycle. One burst is fetched.
    * - a descriptor write or invalidation from one engine and a lookup from the other in one cycle
      - the packet and the other engine's allocation request share the round robin. In the cycle a packet is granted, no lookup of either engine takes effect, so the packet comes first and the lookup then sees the stale mark. If the allocation is granted, the packet waits a cycle.
+   * - descriptor writes or invalidations of both engines in one cycle
+     - granted one per cycle by the round robin, engine 0 first after a reset; each takes effect when granted, so of two descriptor writes of one buffer the later one's base and size stay.
    * - invalidation or descriptor write against a filling entry
      - the burst finishes and is written; the entry is stale, so the window is fetched again by the next header that names it. A clause already locked on it reads the fetched data.
    * - invalidation against a locked entry of a queued clause
@@ -332,7 +334,7 @@ Meetings on one resource
 Resets
 ------
 
-Each domain has its own reset. The pin is synchronized in its domain by two flip-flops and acts synchronously. Both clocks must run during either reset.
+Each domain has its own reset. The pin is synchronized in its domain by two flip-flops and acts synchronously. Both clocks must run during either reset. The edge counts of this section hold at the rated clocks (1.0 GHz core, 800 MHz fabric).
 
 .. list-table::
    :header-rows: 1
@@ -347,14 +349,14 @@ Each domain has its own reset. The pin is synchronized in its domain by two flip
      - 32 ``fabric_clk`` cycles
      - the AXI side of the refill unit
 
-Every ready and valid output of a domain is low from the second rising edge of its clock after its reset pin falls until the logic leaves reset, so no port takes a transfer while the logic behind it is in reset. A transfer taken at the first or second rising edge after the pin falls is discarded with the rest of the domain's state, with one exception: an AXI read beat taken then has already been written into the response FIFO, and the core side, which is not in reset, takes it as any other beat. After the pin rises, the logic leaves reset within three edges and the ready outputs rise when the logic can take a transfer; a transfer offered in the first cycle after the reset ends is taken once ready rises.
+Every ready and valid output of a domain is low from the second rising edge of its clock after its reset pin falls until the logic leaves reset, so no port takes a transfer while the logic behind it is in reset. A transfer taken at the first or second rising edge after the pin falls is discarded with the rest of the domain's state, except for AXI read beats. An AXI read beat taken at the first edge is already in the response FIFO and the core side takes it as any other beat. One taken at the second edge reaches its window only if the core side pops it before it sees the reset; otherwise its burst is requested again (Fabric reset alone). After the pin rises, the logic leaves reset within three edges and ``seqN_clause_ready`` is high by the fifth rising edge after ``core_rst_n`` rises. The ready outputs rise when the logic can take a transfer, and a transfer offered in the first cycle after the reset ends is taken once ready rises.
 
 The two halves of each clock-domain crossing are never cleared one at a time. The domain entering reset stops its side and tells the other, which stops and acknowledges; only then do both sides clear. This round trip is part of the minimum lengths above.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core side forgets every clause, lock, descriptor and bundle; operands in flight are not delivered. On the AXI side, a request already shown on the port stays there until ``axi_arready``, every burst that was requested and has not ended is still received with ``axi_rready`` high and dropped, and no new request is shown until all of them have ended. A refill requested after the reset therefore waits for the old bursts to drain, and an old beat is never written into a new window.
+The core side forgets every clause, lock, descriptor and bundle; operands in flight are not delivered. On the AXI side, a request already shown on the port, or moved there before the fabric side sees the reset (up to three at the rated clocks), stays there until ``axi_arready``, every burst that was requested and has not ended is still received with ``axi_rready`` high and dropped, and no new request is shown until all of them have ended. A refill requested after the reset therefore waits for the old bursts to drain, and an old beat is never written into a new window.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

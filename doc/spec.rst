@@ -91,7 +91,7 @@ Lock table
 The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry holds a tag (buffer, window index), a fill state (free, filling, resident), a stale bit, a zero bit, one lock bit for each clause slot of each engine, and its place in the release order. Each engine has ``CLAUSE_SLOTS`` clause slots, the larger of six and ``LOCK_ENTRIES`` / 8 + 1, used in circular order. At 16 entries that is six slots and twelve lock bits per entry.
 
 - Each engine has its own search port, which compares the windows of its oldest header that is not yet locked with every tag in one cycle. Hits lock their entries at the end of that cycle.
-- The lowest-numbered missing window of each engine asks the allocator. The allocator grants one request per cycle, round robin between the engines, and the loser looks up again in the next cycle, where it finds the new tag. Two misses on one window therefore give one allocation.
+- A header taken straight into the search register locks its hits in its first lookup cycle and asks for its misses from its second; a header that waited in its slot asks from its first. In each cycle the lowest window still missing asks. The allocator grants one request per cycle, round robin between the engines, and the loser looks up again in the next cycle, where it finds the new tag. Two misses on one window therefore give one allocation.
 - The table is read and written in the same cycle, so the only table write that a lookup cannot see is one made in the same cycle. A lock set by either search port in the cycle of an allocation is therefore forwarded to victim choice, and takes its entry out of it.
 - Packets (descriptor writes and invalidations) are granted by the same arbiter. In the cycle a packet is granted, no lookup takes effect.
 - Headers of one engine are looked up in order, one at a time. The clause at the search port holds at most four locks while it waits, and every older clause of its engine is fully locked and will run and release. The oldest clause of each engine can therefore always finish locking. The message model checks this rule; no reserve of entries is needed.
@@ -119,7 +119,7 @@ A clause slot is taken at the edge that takes its header and is free again one c
    * - h + 3 + B
      - last pass made, release registered
    * - h + 4 + B
-     - slot free, clause ready registered
+     - slot free and the clause's locks cleared, clause ready registered
    * - h + 5 + B
      - next header taken into the slot
 
@@ -227,7 +227,7 @@ The core is sized from the scan-inserted netlist, with ABC's buffers removed: 8,
 - The front ends sit at the west edge next to the sequencer pins; the lock table, the refill unit and the AXI side fill the south part, and the fabric domain stays at the south centre beside the AXI pins.
 - West pins start just under the macro rows and run down to 20.9 um above the die's south edge. The strip's top lies 14.0 um above that edge (the 1.08 um core margin and 12.96 um), so the lowest west pin clears it by 6.9 um and the reduced revision keeps every north and west pin and the macro rows where they are, counted from the north-west corner. West pins lie on M4 and north and south pins on M5, whose pitches divide the 2.16 um step and the 0.432 um column, so no pin falls off its track in either revision.
 - Every signal port has a buffer of its own, placed at its pin after global placement, so the long net inside the block is driven by that buffer and not by the BUFx2 that the SDC assumes outside it. Global placement pulls these buffers towards their loads: in run base-12, 269 of the 642 cells on input port nets lay more than 20 um from their pins, and ``seq1_clause_data[0]`` reached its buffer through 57 um and 24.4 fF of wire, 68.6 ps at SS, on a path into a clock-gate enable that missed setup by 20.4 ps at global route.
-- The grid has M1/M2 rails, M5/M6 straps with two VDD and two VSS M5 straps over each macro, and M8/M9 straps that carry the supply pins. Signals route on M2 to M7. M1 carries only the cells' own pins, so the router starts on M2.
+- The grid has M1/M2 rails, M5/M6 straps with four VDD and four VSS M5 straps over each macro, and M8/M9 straps that carry the supply pins. Signals route on M2 to M7. M1 carries only the cells' own pins, so the router starts on M2.
 
 Band above the macros
 ~~~~~~~~~~~~~~~~~~~~~
@@ -267,4 +267,4 @@ Placed and globally routed at 13 steps (runs base-08a to base-08d), the busiest 
 
 The macro row moves 3 steps south, so the part south of the row (below its halo) shrinks from 64.7 um to 58.2 um in the base revision and to 45.2 um in the reduced one. Its 5,700 um2 of logic then fills 40% of it in the base revision and 52% in the reduced one, which is the densest part of that revision and is what its placement density is set for. The west pins move south with the row and still end 6.9 um above the strip. Both revisions keep the row 13 steps below the north edge, so every north and west pin and every macro keeps its place counted from the north-west corner.
 
-Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (30%, 45% and 40%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow. With BUFx2 as the only hold buffer, the west inputs' hold buffers beside their port buffers left gcells at the west edge one to five tracks over these reduced capacities after the global-route repair (42 in base-13, 91 in reduced-11). With the delay cells (Clock tree) none was left in base-15 and one in reduced-12. The incremental routes still allow congestion, which is inside the layers' tracks, and leave such gcells to the detailed router, and the stage fails above 100 of them.
+Global routing in base-07 saw no overflow in the band at the platform's flat layer adjustment of 0.25, while the router met 32,833 markers in its first pass. The flow's global route therefore gives M2, M3 and M4 only the share of their tracks (50%, 55% and 55%) that the router could use in base-07 before its markers piled up. Global routing then moves east-west wires to M6 and north-south ones to M5 and M7, and its congestion map shows the crowd where the router would meet it. The base keeps back a quarter of M5 to M7. The reduced revision, with the same band over less core, overflowed at that share on M4 to M6 near the macro tops (29 in runs reduced-05 and reduced-06) while M7 carried 16% of its tracks, so it keeps back 0.15 of them and then routes with no overflow. With BUFx2 as the only hold buffer, the west inputs' hold buffers beside their port buffers left gcells at the west edge one to five tracks over these reduced capacities after the global-route repair (42 in base-13, 91 in reduced-11). With the delay cells (Clock tree) none was left in base-15 and one in reduced-12. The incremental routes still allow congestion, which is inside the layers' tracks, and leave such gcells to the detailed router, and the stage fails above 100 of them.

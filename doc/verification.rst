@@ -169,7 +169,7 @@ Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 4``) 
      - pass
      - 0.05 s
 
-The bench of commit 741af5c gave the same results with the RTL of 235e760. On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench took a beat at the first edge of a fabric reset as discarded (see Specification points). With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed.
+The bench of commit 741af5c gave the same results with the RTL of 235e760. On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench took a beat at the first edge of a fabric reset as discarded. With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +285,7 @@ Specification points
 The bench had to take a reading where the interface specification is open. Each reading is the one the block follows.
 
 * A window at or beyond its buffer's size takes an entry, with no burst ("is locked without a fetch"). It can therefore evict a resident window without any request on the port.
-* Misses of one header are allocated in slot order.
-* ``seqN_bundle_ready`` may be high in the last cycle a bundle waits in the skid register ("ready then falls for the following cycle"), although the skid register is not yet empty in that cycle.
-* A stale entry becomes free some cycles after its last lock goes, so directed cases keep a lookup away from a free by at least the length of a fence.
-* A request shown up to 12 ns after the core reset pin falls counts as old and must be drained.
-* A read beat taken at the first or second ``fabric_clk`` edge after ``fabric_rst_n`` falls reaches its window, and a burst whose last beat was taken by then has ended (interface, Resets and Fabric reset alone). Beats taken before the pin fell are in the response FIFO ahead of it, so a burst that ended before the reset may not be requested again either. The bench of commit 0cbe4d6 read the Resets section as it stood then, took such a beat as discarded and its burst as abandoned, and let off any burst that ended up to 60 ns before the reset.
-* ``aluN_operand`` is not checked for holding its value across a core reset, until the first bundle after it.
-* Whether an error beat of an abandoned burst still zeroes the window after a fabric reset is not said. The bench gives an address the same error beats on every fetch, so it does not test this.
 * ``scan_out`` has no meaning in functional mode and is not checked.
-* The specification's Refill section gives ``arlen`` 7, while the interface gives 15 for 16 beats a window. The bench follows the interface.
 
 Weaknesses
 ~~~~~~~~~~
