@@ -71,7 +71,8 @@
       "+test=fabric_reset",
       "+test=fabric_reset +seed=78",
       "+test=resets",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=fairness"
     ]
   },
   "spec": "doc/spec.rst",

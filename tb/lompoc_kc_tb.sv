@@ -132,6 +132,10 @@ module lompoc_kc_tb;
   longint   packets_taken = 0;
   longint   requests_seen = 0;
   int       max_clean_latency = 0;
+  longint   header_edge [2] = '{0, 0};  // latest header taken
+  longint   start_edge [2] = '{0, 0};   // first bundle of the latest clause to start
+  longint   request_edge [address_t];   // edge at which the monitor handled the event
+  longint   end_edge [address_t];
 
   // workload measurement
   bit       measuring = 0;
@@ -202,6 +206,7 @@ module lompoc_kc_tb;
       $display("%0d: L2 %s id %0d address %h generation %0d", cycle, ev.kind.name(), ev.id, ev.address, ev.generation);
     case (ev.kind)
       REQUEST: begin
+        request_edge[ev.address] = cycle;
         if (ev.shown < core_fall_time + drain_grace) begin
           // shown before the core reset or while it was still reaching the fabric side
           old = 1;
@@ -224,6 +229,7 @@ module lompoc_kc_tb;
           check_request(ev);
       end
       END: begin
+        end_edge[ev.address] = cycle;
         if (old_burst[ev.id]) begin
           old_burst[ev.id] = 0;
           old_count--;
@@ -388,6 +394,8 @@ module lompoc_kc_tb;
           $display("%0d: engine %0d packet %h%s%s", cycle, e, clause_queue[e][0], discard ? " discarded" : "",
                    clause_queue[e][0][1:0] == PACKET_HEADER ? $sformatf(" clause %0d", model.clause_count[e]) : "");
         if (!discard) begin
+          if (clause_queue[e][0][1:0] == PACKET_HEADER)
+            header_edge[e] = cycle;
           model.accept_packet(e, clause_queue[e][0]);
           if (!model.exact)
             note_packet(e, clause_queue[e][0]);
@@ -403,7 +411,10 @@ module lompoc_kc_tb;
       if (bundle_offer[e] && bundle_ready[e]) begin
         if (!discard) begin
           delivery_t d;
-          automatic string problem = model.accept_bundle(e, bundle_queue[e][0], cycle, d);
+          automatic string problem;
+          if (!model.next_in_clause(e))
+            start_edge[e] = cycle;
+          problem = model.accept_bundle(e, bundle_queue[e][0], cycle, d);
           if (problem != "")
             fail($sformatf("engine %0d at edge %0d: %s", e, cycle, problem));
           if (trace)
@@ -691,15 +702,15 @@ module lompoc_kc_tb;
     fence(e);
   endtask
 
-  task automatic start_run();
+  task automatic start_run(int length = 40);
     clause_gap = '{0, 0};
     bundle_gap = '{0, 0};
     if (l2_mode == "fast")
       l2_fast();
     cycles(3);
     fork
-      core_reset(40);
-      fabric_reset(40);
+      core_reset(length);
+      fabric_reset(length);
     join
     cycles(6);
   endtask
@@ -1651,6 +1662,126 @@ module lompoc_kc_tb;
     l2_normal();
   endtask
 
+  // ALTERNATION
+  task automatic test_alternation();
+    int first = 0;
+    model.exact = 1;
+    start_run(32);
+    describe(0, 0, 64'h64000, 4096);
+    fence(0);
+    l2.ready_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      int        low = 100 + 8*round;
+      int        order [$];
+      int        expected [$];
+      l2_event_t seen [$];
+      string     seen_text = "";
+      hold_order();
+      after_edges(1);
+      send_header(0, window(0, low), window(0, low + 1), window(0, low + 2), window(0, low + 3));
+      send_header(1, window(0, low + 4), window(0, low + 5), window(0, low + 6), window(0, low + 7));
+      wait_idle();
+      if (header_edge[0] != header_edge[1])
+        fail($sformatf("alternation: round %0d headers taken at edges %0d and %0d, not at one edge", round, header_edge[0], header_edge[1]));
+
+      // one miss of each engine in turn
+      for (int n = 0; n < 4; n++) begin
+        expected.push_back(low + 4*first + n);
+        expected.push_back(low + 4*(1 - first) + n);
+        order.push_back(2 + first);
+        order.push_back(3 - first);
+      end
+      foreach (deferred[i])
+        if (deferred[i].kind == REQUEST)
+          seen.push_back(deferred[i]);
+      foreach (seen[i])
+        seen_text = {seen_text, $sformatf(" %0d", (seen[i].address >> WINDOW_BYTES_LOG2) - bench_base[0])};
+      if (seen.size() != expected.size())
+        fail($sformatf("alternation: round %0d gave %0d bursts, expected %0d (windows%s)", round, seen.size(), expected.size(), seen_text));
+      foreach (expected[n]) begin
+        address_t want = window_address(bench_base[0], expected[n]);
+        int       want_id = 8*round + n;
+        // Entries are free in the first rounds only, and the model checks the victims after that.
+        bit       free_entry = want_id < LOCK_ENTRIES;
+        if (seen[n].address != want || (free_entry && seen[n].id != want_id))
+          fail($sformatf("alternation: round %0d burst %0d was window %0d (araddr %h, arid %0d), expected window %0d (araddr %h%s); windows in order:%s",
+                         round, n, (seen[n].address >> WINDOW_BYTES_LOG2) - bench_base[0], seen[n].address, seen[n].id,
+                         expected[n], want, free_entry ? $sformatf(", arid %0d", want_id) : "", seen_text));
+      end
+      $display("alternation: round %0d, engine %0d first, windows%s", round, first, seen_text);
+      settle(order);
+      finish_both();
+
+      // The turn moves only in cycles in which both engines ask. They share
+      // seven of the round's eight allocation cycles, so the other engine leads next.
+      first = 1 - first;
+    end
+  endtask
+
+  // STARVATION
+  int stream_group = 0;
+
+  // Engine 1's queue is kept from running dry, so its clause valid never falls.
+  task automatic stream_step();
+    while (clause_queue[1].size() < 8) begin
+      int low = 4 * (stream_group++ % 4);
+      send_header(1, window(0, low), window(0, low + 1), window(0, low + 2), window(0, low + 3));
+      send_bundle(1, clean_bundle(1));
+    end
+    after_edges(1);
+  endtask
+
+  task automatic test_starvation();
+    // The expected wait is engine 1's slots turning over (six cycles each)
+    // and one refill from this L2 (about 100 cycles), a tenth of the bound.
+    int       bound = 1000;
+    address_t target;
+    longint   started;
+    longint   header_at;
+    longint   bundles_before;
+    int       headers_before [2];
+    model.exact = 0;
+    l2_normal();
+    start_run(32);
+    stream_group = 0;
+    headers_before = model.clause_count;
+    describe(1, 0, 64'hF0000, 64);
+    target = window_address(bench_base[0], 40);
+    request_edge.delete(target);
+    end_edge.delete(target);
+    while (model.clause_count[1] == headers_before[1])
+      stream_step();
+    started = header_edge[1];
+    while (cycle < started + 400)
+      stream_step();
+
+    // engine 0's single miss against the stream
+    send_header(0, window(0, 40));
+    send_bundle(0, clean_bundle(0, 1));
+    send_bundle(0, clean_bundle(1, 1));
+    while (model.clause_count[0] == headers_before[0])
+      stream_step();
+    header_at = header_edge[0];
+    bundles_before = model.bundle_count[1];
+    while (!(delivered[0] && bundle_queue[0].size() == 0 && model.deliveries[0].size() == 0)) begin
+      if (cycle > header_at + bound) begin
+        if (!request_edge.exists(target))
+          stop($sformatf("starvation: window (0,40) at %h of engine 0's clause taken at edge %0d not requested within %0d cycles, engine 1 still sending",
+                         target, header_at, bound));
+        stop($sformatf("starvation: window (0,40) requested at edge %0d but engine 0's clause taken at edge %0d gave no operands within %0d cycles, engine 1 still sending",
+                       request_edge[target], header_at, bound));
+      end
+      stream_step();
+    end
+    if (!end_edge.exists(target) || start_edge[0] <= end_edge[target])
+      fail($sformatf("starvation: engine 0's first bundle taken at edge %0d, before the last beat of window (0,40)", start_edge[0]));
+    $display("starvation: window (0,40) at %h requested at edge %0d, first bundle at edge %0d, operands by edge %0d, %0d cycles after the header at edge %0d; engine 1 took %0d bundles meanwhile",
+             target, request_edge[target], start_edge[0], cycle, cycle - header_at, header_at, model.bundle_count[1] - bundles_before);
+
+    while (cycle < header_at + 3000)
+      stream_step();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1676,6 +1807,12 @@ module lompoc_kc_tb;
       "fabric_reset": test_fabric_reset();
       "resets":       test_resets();
       "protocol":     test_protocol();
+      "alternation":  test_alternation();
+      "starvation":   test_starvation();
+      "fairness": begin
+        test_alternation();
+        test_starvation();
+      end
       default:        fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();
