@@ -227,3 +227,28 @@ Reading run base-07 (its records, pictures, flow settings and SDC) gave the find
      - low
      - ``signoff run --record`` once the layout items pass
      - open
+
+Allocator between the engines
+-----------------------------
+
+Two faults of the lock table's allocator were found after layout by cases worked cycle by cycle against the specification, and each became a testbench case that failed before the change (commit 700d7dc).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Both engines take headers of four misses at one edge. After each fetch the fill request register loads the burst address for a cycle, and a miss granted in that cycle could not allocate but still turned the round robin. Engine 1's turn always fell in the blocked cycle, so engine 0 took every allocation while it still asked (bursts 100 to 103, then 104 to 107).
+     - medium
+     - a miss asks only in a cycle in which it can allocate, so every grant allocates and the turns alternate; a fetching miss still allocates at most every second cycle, which the specification states
+     - ``fairness`` (alternation case)
+   * - A2
+     - Engine 1 sends hitting headers of four windows at full rate over 16 windows. Its six slots hold up to 24 locks against 16 entries, and every entry that one of its clauses releases is locked again by a later one, so engine 0's miss on window 40 never finds a victim while engine 1 keeps sending.
+     - high
+     - an engine whose miss found no allocatable entry in the last cycle keeps the other engine's hits from locking until it finds one; the clauses already locked then run and release, and the two search ports hold at most six locks
+     - ``fairness`` (starvation case); lookup pipeline model

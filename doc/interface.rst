@@ -305,7 +305,7 @@ Meetings on one resource
    * - case
      - outcome
    * - both engines miss on one window in one cycle
-     - one allocation: the allocator's round robin picks the engine (engine 0 first after a reset, then alternating among the cycles in which both ask); the other engine hits the new entry in the next cycle. One burst is fetched.
+     - one allocation: the allocator's round robin picks the engine (engine 0 first after a reset, then alternating among the cycles in which both ask); the other engine hits the new entry in the next cycle. One burst is fetched. A miss asks only in a cycle in which it can allocate, that is, an entry is allocatable and, for a window that has to be fetched, the last fetch was not allocated in the cycle before. Misses of both engines that all have to be fetched are therefore allocated one every second cycle, alternating between the engines.
    * - a descriptor write or invalidation from one engine and a lookup from the other in one cycle
      - the packet and the other engine's allocation request share the round robin. In the cycle a packet is granted, no lookup of either engine takes effect, so the packet comes first and the lookup then sees the stale mark. If the allocation is granted, the packet waits a cycle.
    * - descriptor writes or invalidations of both engines in one cycle
@@ -323,11 +323,11 @@ Meetings on one resource
    * - beats of different IDs interleaved
      - each is written by its own beat count; order between IDs is free.
    * - every entry locked, filling or stale
-     - the next clause that misses waits, and so do the clauses behind it; it proceeds after a release or a fill frees an allocatable entry.
+     - the next clause that misses waits, and so do the clauses behind it; it proceeds after a release or a fill frees an allocatable entry. In every cycle that follows a cycle in which its miss found no allocatable entry, the other engine's hits take no lock, so that engine's header waits at its search port while its locked clauses run and release.
    * - relative read outside its window
      - zero, no bank, no replay.
    * - a hit by either engine in the same cycle as an allocation (the other engine's, or the same header's own next miss)
-     - the hit's entry is never the victim in that cycle.
+     - the hit's entry is never the victim in that cycle, unless the hit takes no lock because the other engine's miss holds it off (row above).
    * - a header that names one window twice, with the other engine's descriptor write or invalidation for that buffer taken between the window's allocation and the header's next lookup
      - the two window slots end in two entries: the first reads the data fetched before the packet, the second the data fetched after it.
 

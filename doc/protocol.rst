@@ -196,7 +196,7 @@ Decisions
 The rules left these open. Each model follows the choice below, and so must the RTL.
 
 * A descriptor write or invalidation waits at the clause interface with ``seqN_clause_ready`` low, so later headers wait behind it.
-* The round-robin pointer moves only in a cycle in which both engines ask the allocator, even when the granted allocation finds no victim. A lone request is granted whatever the pointer says.
+* A miss asks the allocator only in a cycle in which it can allocate (an allocatable entry exists and, for a window that has to be fetched, the fill request register has room). The round-robin pointer moves only in a cycle in which both engines ask. A lone request is granted whatever the pointer says.
 * A header taken at an edge reaches the search port in the next cycle. A packet taken at an edge asks the allocator from the next cycle, or from the cycle after the last earlier header finished locking if that is later.
 * A hit's lock, an allocation and a stale mark are written at the end of the cycle, so the other engine sees them in the next cycle. The only same-cycle forwarding is the one above, and it covers the hits of both ports, including the allocating engine's own other windows.
 * A clause becomes locked at the end of the cycle of its last lock and issues one cycle later at the earliest. A later clause of an engine may issue before an earlier one that waits for a fill, and its bundles still follow in slot order.
@@ -205,7 +205,7 @@ The rules left these open. Each model follows the choice below, and so must the 
 * An invalidate window marks only the live entry of that tag. A descriptor write or invalidate buffer marks every entry of the buffer that is not free.
 * A stale entry that was filling keeps the address captured at allocation, so its holder reads the old window, also after a fabric reset repeats the burst.
 * After a fabric reset the core requeues when it acknowledges the flag. It pops no beat from then on. The lost requests go first, in ascending entry order, and their beat counts restart.
-* During a core reset handshake the fabric side holds ``axi_rready`` low, but L2 may still accept an AR that is already shown. The fabric side keeps moving old requests from the FIFO to the AR channel until it sees the flag (up to three at the rated clocks). All of them count as outstanding.
+* During a core reset handshake the fabric side holds ``axi_rready`` high and drops the beats, and L2 may still accept an AR that is already shown. The fabric side keeps moving old requests from the FIFO to the AR channel until it sees the flag (up to three at the rated clocks). All of them count as outstanding.
 * The drain after a core reset ends only when the count is zero and no AR is shown (case 4).
 * A window's zero bit comes from the descriptor at allocation, or from any error beat. The entry stays filling until ``rlast`` either way.
 * The sequencer keeps a packet that it shows across a core reset. It is taken after the reset.

@@ -35,7 +35,7 @@ Checks made in every run
 * The L2 model checks ``axi_arlen`` = 15 (beats per window minus one), window alignment and the 4 KB boundary of every request, that ``axi_araddr``, ``axi_arid`` and ``axi_arlen`` are held with ``axi_arvalid`` until ``axi_arready`` (a fabric reset aside), and that no ID gets a second burst before ``axi_rlast`` of its first.
 * Requests: directed runs (``model.exact``) predict the entry and address of every request from the lock-table model, in order. Random and reset runs check that each request names a window of a header that has not yet issued, and that a window is not fetched again while an entry holds it with no stale mark, eviction or fabric reset in between.
 * After a fabric reset, every burst that L2 abandoned is requested again with its own ID and address, and the run may not go idle before it is. Their order, among themselves and against the fills still queued, is not checked. A second request for the same ID before ``axi_rlast`` fails in the L2 model, and a window fetched twice while held fails the request check above.
-* L2 resets at the first ``fabric_clk`` edge after the pin falls, or at the second when a run sets ``reset_lag``. A read beat taken at that edge counts as a beat of its burst. If it is the last beat, the burst has ended and its window must not be requested again, so a new request for it fails the request check. A burst that ended before the reset is never let off either.
+* L2 resets at the first ``fabric_clk`` edge after the pin falls, or at the second when a run sets ``reset_lag``. A read beat taken at that edge counts as a beat of its burst. If it is the last beat and taken at the first edge, the burst has ended and its window must not be requested again, so a new request for it fails the request check. A last beat taken at the second edge lets its window be requested once more, without requiring it. A burst that ended before the reset is never let off.
 * Every ready and valid output of a domain is low as sampled from the third rising edge after its reset pin falls up to the first edge after the pin rises. Other transfers at the first two edges are discarded by the model.
 * At power-up both pins are low from time 0 and the flip-flops may start in any state, so no output is judged at the first two edges of its own clock. From the third edge on, every check above applies. The sequencer ports are driven with valid low from time 0.
 * After a core reset, every burst that was requested before it must end before a new request is shown.
@@ -105,6 +105,14 @@ Runs
      - against an L2 that answers in 0 to 2 cycles: beats whose ID names a resident or free entry are dropped; a base at the top of its range (the address wraps at 40 bits); window index 4095; a header with no valid window; strictly ordered L2 responses
      - AXI read port; Descriptors
      - S3
+   * - ``test=fairness``
+     - both engines' headers of four misses taken at one edge, in eight rounds after minimum-length resets: the bursts leave one miss of each engine in turn, the leading engine changes from round to round, on entries 0 to 7 in the first round and the least recently released entries from the third; then one miss of engine 0 against engine 1's hitting headers at full rate, which must be requested and give its operands within 1,000 cycles while engine 1 keeps sending, and not before its window's last beat
+     - Lock table; Meetings on one resource
+     - R5, A1, A2
+
+``test=fairness`` holds two cases, ``alternation`` and ``starvation``, because sign-off allows twelve bench runs. Each can be run alone with ``+test=alternation`` or ``+test=starvation``. The alternation case holds the model back and settles it in the order that the round robin gives, so every entry, victim and operand is checked. The turn passes only in cycles in which both engines ask, and both ask in seven of a round's eight allocation cycles, so the second round starts with engine 1.
+
+The starvation case does not model the table, because the evictions that follow engine 0's allocation depend on the timing of engine 1's stream. Its requests get the consistency check of the random runs, and its operands are checked by window. Engine 1's stream names windows 0 to 15 of one buffer, so at 16 entries every entry stays locked while the stream runs, and at larger sizes the case does not reach the wait. The expected wait is engine 1's clause slots turning over, six cycles each, and one refill from the bench's L2 of about 100 cycles. The bound of 1,000 cycles is ten times that.
 
 Figures
 -------
@@ -127,47 +135,52 @@ Results
 Bench
 ~~~~~
 
-Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 4``) was run on the bench of commit ee47b68 with the six-slot RTL of 9ac6792, ``LOCK_ENTRIES`` = 16. Every run passes. The bench group took 177 s, and the eleven runs took 8.9 s of simulation together.
+Sign-off (``signoff run signoff/lompoc_kc.toml --only lock,design,bench -j 6``) was run on the bench of commit 534072f with the lock table of commit 700d7dc, ``LOCK_ENTRIES`` = 16. Every run passes, with 8 reads per clock at a latency of 6 cycles, and the bench group took 128 s.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-     - run time
+     - core cycles
    * - ``test=workload``
      - pass
-     - 0.54 s
+     - 5,293
    * - ``test=conflicts``
      - pass
-     - 0.15 s
+     - 2,353
    * - ``test=table``
      - pass
-     - 0.31 s
+     - 8,027
    * - ``test=stale``
      - pass
-     - 0.23 s
+     - 5,161
    * - ``test=random +seed=1``
      - pass
-     - 1.6 s
+     - 41,068
    * - ``test=random +seed=2 +l2=slow``
      - pass
-     - 1.3 s
+     - 37,890
    * - ``test=core_reset``
      - pass
-     - 0.93 s
+     - 23,375
    * - ``test=fabric_reset``
      - pass (9 beats taken as L2 reset, 3 of them last beats)
-     - 1.2 s
+     - 29,557
    * - ``test=fabric_reset +seed=78``
      - pass (9 beats taken as L2 reset, 2 of them last beats)
-     - 1.1 s
+     - 29,316
    * - ``test=resets``
      - pass
-     - 1.5 s
+     - 44,515
    * - ``test=protocol``
      - pass
-     - 0.05 s
+     - 1,195
+   * - ``test=fairness``
+     - pass (window 40 requested 13 cycles and its operands delivered 67 cycles after engine 0's header)
+     - 5,507
+
+On the lock table before commit 700d7dc, ``test=fairness`` fails in the first round of the alternation case (``round 0 burst 1 was window 101 (araddr 000c80ca00, arid 1), expected window 104``), and the starvation case run alone fails with window 40 not requested within 1,000 cycles. With the bench of commit f12b2a7, which lets a window be requested again after its last beat was taken at the second edge of a fabric reset, ``test=fabric_reset`` passes for seeds 1 to 60 (Verilator build of the bench, run one by one). The bench before that change failed for 40 of those seeds on the earlier lock table as well, with a window requested again that the bench took as held.
 
 The bench of commit 741af5c gave the same results with the RTL of 235e760. On the bench of commit 0cbe4d6, ``test=fabric_reset`` failed because that bench took a beat at the first edge of a fabric reset as discarded. With the three-slot RTL (bench of commit 9ab7957) all eleven runs passed.
 
@@ -269,7 +282,7 @@ Run time
 Misses
 ~~~~~~
 
-* Mutant 90 gives the fabric side one more cycle of running after the core's reset flag arrives. A request could then be shown a cycle later after a core reset. The interface gives no bound on when the AXI side stops after ``core_rst_n`` falls, so the bench counts every request shown up to 12 ns after the fall as old, and this mutant stays inside that window.
+* Mutant 90 gives the fabric side one more cycle of running after the core's reset flag arrives. A request could then be shown a cycle later after a core reset. The bench counts every request shown up to 12 ns after the fall as old, and this mutant stays inside that window. The interface now bounds these requests at three at the rated clocks, which the bench does not yet count.
 * Mutant 95 lets the core side of the reset handshake start a new request while the fabric side still acknowledges the last one. Back-to-back core resets with gaps of 1 to 12 cycles reach that state, but the difference stays inside the crossing and only moves the end of the handshake by a cycle, which the interface does not bound either.
 * Mutant 10 is equivalent at the ports (see above).
 
