@@ -570,6 +570,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(FLOW_DIR)/hold_repair.tcl
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+# Every net is routed again after this stage, so the upsizing and the
+# residue step below work to 304 ps, 5% under the Liberty's 320 ps. On
+# reduced-14 eleven pins that the stage had left under the limit ended at up
+# to 326.8 ps after the route. The limit is put back after each step.
+set eco_slew_target 304
+set liberty_slew_limit 320
+set_max_transition $eco_slew_target [current_design]
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
     set count [upsize_slew_drivers $::env(REPORTS_DIR)/6_eco_slew_round$round.rpt]
@@ -578,6 +585,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+set_max_transition $liberty_slew_limit [current_design]
 utl::info FLW 965 "eco: $upsized slew drivers upsized"
 source $::env(FLOW_DIR)/hold_repair.tcl
 
@@ -696,7 +704,9 @@ proc slew_residue {report} {
     utl::info FLW 907 "eco: slew residue on $inserted nets"
 }
 set ::slew_residue_index 0
+set_max_transition $eco_slew_target [current_design]
 slew_residue $::env(REPORTS_DIR)/6_eco_slew_residue.rpt
+set_max_transition $liberty_slew_limit [current_design]
 report_figures repaired
 report_window repaired
 
