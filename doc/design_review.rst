@@ -231,7 +231,7 @@ Reading run base-07 (its records, pictures, flow settings and SDC) gave the find
 Allocator between the engines
 -----------------------------
 
-Two faults of the lock table's allocator were found after layout by cases worked cycle by cycle against the specification, and each became a testbench case that failed before the change (commit 700d7dc).
+Two faults of the lock table's allocator were found after layout by cases worked cycle by cycle against the specification, and each became a testbench case that failed before the change (commit 700d7dc). The changed rules were then reviewed by one reviewer who had no part in them and saw only the requirements, the plan and the interface specification. Its findings are A3 to A7. None of them is a deadlock, a lost or doubled allocation or a lock on a re-tagged entry.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,28 @@ Two faults of the lock table's allocator were found after layout by cases worked
      - high
      - an engine whose miss found no allocatable entry in the last cycle keeps the other engine's hits from locking until it finds one; the clauses already locked then run and release, and the two search ports hold at most six locks
      - ``fairness`` (starvation case); lookup pipeline model
+   * - A3
+     - Engine 0's four issued clauses hold all 16 entries and both engines wait on misses, with the turn at engine 1. When engine 0's first clause releases four entries, engine 1 wins one, and since the hold-off ends once an entry was allocatable, engine 1's header locks the other three by hits in the next cycle. Engine 0 can get as few as 2 of the 16 entries in that round, so the plan's bound of one round of releases was false.
+     - medium
+     - none in the RTL: the turn then rests with the waiting engine, which wins the next entry both ask for, so the wait stays bounded; the plan states the bound as a few rounds of releases
+     - ``fairness`` (starvation case, 1,000-cycle bound)
+   * - A4
+     - Engine 0's header holds A, B and C and misses D while the other 13 entries are filling. Engine 1's one-bundle clauses name only A, and the hold-off stops them although locking A cannot delay D.
+     - medium
+     - none: the hold-off needs every entry locked, filling or stale, and lasts until an entry is allocatable; the plan no longer claims the full bundle rate during such a wait
+     - not covered
+   * - A5
+     - While engine 0 waits, entries 3 (window X, hit by engine 1's waiting header) and 9 are released in one cycle. Victim choice takes entry 3, the lower one, and engine 1 must fetch X again.
+     - medium
+     - none: the cost is one burst, and data stay correct; the plan states it
+     - ``fairness`` (operands checked by window)
+   * - A6
+     - A granted packet cancels the other engine's lookup in its cycle, so a hitting engine with one-bundle clauses loses a bundle for each packet of the other engine.
+     - low
+     - none: the workload's 8.0 reads per clock are measured without packets, and the plan says that no lookup takes effect in a packet's cycle
+     - ``workload`` (no packets in its steady windows)
+   * - A7
+     - The interface said every hit is locked in its cycle, left out the cycle in which a header taken straight into the search register first asks, and the plan's "lowest window still missing" could be read to include a hit that is held off.
+     - low
+     - the interface gives the lookup cycles and the two cases in which a hit does not lock; the plan says the lowest window that misses in that cycle asks
+     - ``fairness`` (alternation case)

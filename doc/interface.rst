@@ -227,7 +227,7 @@ Clause headers and lookup
 
 A header names up to four windows, each by buffer and window index, in window slots 0 to 3; a bundle selects a window by its slot. A header takes the next clause slot of its engine. Each engine has six clause slots, used in circular order from slot 0 after a core reset: the running clause and five ahead. ``seqN_clause_ready`` is low while all six are taken.
 
-Headers are looked up in order, one at a time per engine. Every window that is already in the table (a hit) is locked for the clause in the same cycle. A window that is not in the table (a miss) gets an entry from the allocator, is locked for the clause, and is fetched from L2 with one AXI burst. A clause issues when all its windows are locked by it and resident. Its bundles are accepted only after it has issued. A header with no valid window issues at once. Two window slots of one header may name one window; both then use one entry.
+Headers are looked up in order, one at a time per engine. A header taken while no older header of its engine waits is looked up from the cycle after it is taken. Its hits lock in that first cycle and its misses ask the allocator from the second. A header that waited in its slot asks from its first lookup cycle. A window that is already in the table (a hit) is locked for the clause in the cycle in which it is looked up, unless a packet is granted in that cycle or the other engine's miss holds it off (Meetings on one resource), and is then looked up again in the next cycle. A window that is not in the table (a miss) gets an entry from the allocator, is locked for the clause, and is fetched from L2 with one AXI burst. In each cycle the lowest window slot that misses asks. A clause issues when all its windows are locked by it and resident. Its bundles are accepted only after it has issued. A header with no valid window issues at once. Two window slots of one header may name one window; both then use one entry.
 
 The allocator picks, in this order:
 
