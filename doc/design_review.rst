@@ -246,7 +246,7 @@ Two faults of the lock table's allocator were found after layout by cases worked
      - Both engines take headers of four misses at one edge. After each fetch the fill request register loads the burst address for a cycle, and a miss granted in that cycle could not allocate but still turned the round robin. Engine 1's turn always fell in the blocked cycle, so engine 0 took every allocation while it still asked (bursts 100 to 103, then 104 to 107).
      - medium
      - a miss asks only in a cycle in which it can allocate, so every grant allocates and the turns alternate; a fetching miss still allocates at most every second cycle, which the specification states
-     - ``fairness`` (alternation case)
+     - ``fairness`` (alternation case), which also catches the mutant that turns the pointer in cycles in which not both engines ask
    * - A2
      - Engine 1 sends hitting headers of four windows at full rate over 16 windows. Its six slots hold up to 24 locks against 16 entries, and every entry that one of its clauses releases is locked again by a later one, so engine 0's miss on window 40 never finds a victim while engine 1 keeps sending.
      - high

@@ -26,5 +26,5 @@ Checks
 
 * Bench (sign-off lock, design and bench, commit 534072f): 16 of 16 runs pass, 8.000 reads per clock at 6 cycles. ``test=fabric_reset +seed=78`` first failed on a window requested again after its last beat was taken at the second edge of a fabric reset. The interface allows that request, and the bench was corrected (commit f12b2a7).
 * ``scripts/gate_enable_equiv.sh`` with commit 700d7dc as its own reference: with ``scan_en`` low the lock table is equivalent, register by register, to the same RTL with every gate opened only on its exact write (2,940 points proven, 0 unproven, 409 s).
-* Mutants (sign-off's mutants group on commit f12b2a7, before ``test=fairness`` was added): 2 of 2 items pass, with the survivors 11, 90 and 96 of before, 92, which the bench's corrected reading of the second edge no longer catches, and 110, which takes the both-ask condition off the pointer's turn.
+* Mutants (sign-off's mutants group on commit f12b2a7, before ``test=fairness`` was added): 2 of 2 items pass, with the survivors 11, 90 and 96 of before, 92, which the bench's corrected reading of the second edge no longer catches, and 110, which takes the both-ask condition off the pointer's turn. With ``test=fairness`` (CI's run of ``.ci/run`` on commit 47c8e1f, which passed in 19 min) mutant 110 is caught by that run, and 11, 90, 92 and 96 survive.
 * Layout: run base-18 is ``make signoff`` from synthesis of commit f12b2a7 (see runs/runs.csv). The tree stage's setup repair started at -105.2 ps on 1,504 endpoints, led by the lock bits and the descriptor sizes behind the grant, and ended at +5.8 ps.
