@@ -158,6 +158,8 @@ module lompoc_kc_tb;
   bit       old_burst [LOCK_ENTRIES] = '{default: 0};
   int       old_count = 0;
   int       old_candidates [address_t];
+  int       old_shown = 0;       // old requests on the port at or after the fall
+  realtime  latest_old_shown = 0.0;
 
   // events held back while a directed case decides the order at the table
   bit                  defer_events = 0;
@@ -199,6 +201,27 @@ module lompoc_kc_tb;
     fetched_epoch[ev.address] = model.beyond_open > 0 ? -1 : model.beyond_lookups;
   endfunction
 
+  // OLD REQUESTS AFTER A CORE RESET
+  // At most three old requests may be on the port at or after the fall. With axi_arready high
+  // at every edge, one shown at the fall and moves at the second and fourth fabric edges make
+  // three, so the fabric side sees the reset before the sixth edge. That edge does not depend
+  // on L2, so an old request first sampled after it fails whatever axi_arready did. Both bounds
+  // hold at the rated clocks only.
+  function automatic void check_old_move(l2_event_t ev);
+    realtime after = ev.shown - core_fall_time;
+    old_shown++;
+    if (after > latest_old_shown)
+      latest_old_shown = after;
+    if (core_period != 1.0 || fabric_period != 1.25)
+      return;
+    if (old_shown > 3)
+      fail($sformatf("core reset at %0t: %0d old requests shown at or after the fall, the last id %0d address %h at %0t, at most three",
+                     core_fall_time, old_shown, ev.id, ev.address, ev.shown));
+    if (after > 6 * fabric_period + 0.001)
+      fail($sformatf("core reset at %0t: old request id %0d address %h first shown at %0t, %0.3f ns after the fall, past the sixth fabric edge",
+                     core_fall_time, ev.id, ev.address, ev.shown, after));
+  endfunction
+
   function automatic void handle_event(l2_event_t ev);
     bit old = 0;
     progress_cycle = cycle;
@@ -215,6 +238,7 @@ module lompoc_kc_tb;
               fail($sformatf("request id %0d address %h shown as the core reset began names no old window", ev.id, ev.address));
             old_burst[ev.id] = 1;
             old_count++;
+            check_old_move(ev);
           end
         end else if (old_count > 0 || ev.shown < drain_end) begin
           fail($sformatf("request id %0d address %h shown at %0t before the bursts of the core reset ended (%0d left, last ended at %0t)",
@@ -488,6 +512,8 @@ module lompoc_kc_tb;
         old_count++;
       end
       old_candidates = model.candidates;
+      old_shown = axi_arvalid && fabric_rst_n;
+      latest_old_shown = 0.0;
       refetch.delete();
       drain_end = $realtime;
     end
@@ -1469,6 +1495,55 @@ module lompoc_kc_tb;
       random_traffic(30, 6);
       wait_idle();
     end
+    core_reset_sweep();
+  endtask
+
+  // The fall is stepped by 0.1 ns over the 5 ns after which both clocks repeat their phase,
+  // from a fabric edge of either parity of a steady stream of requests. With axi_arready high
+  // at every edge, the fabric side then moves a request every two fabric cycles until it sees
+  // the reset, and some steps put the last move on the last edge it may use.
+  task automatic core_reset_sweep();
+    int      most = 0;
+    realtime latest = 0.0;
+    l2.ready_percent = 100;
+    l2.gap_percent = 0;
+    for (int step = 0; step < 100; step++) begin
+      int  shown = 0;
+      int  edges = 0;
+      bit  was_shown = 0;
+      int  base = 4 * (step % 3);
+      for (int c = 0; c < 4; c++) begin
+        send_header(0, window(c, base), window(c, base + 1), window(c, base + 2), window(c, base + 3));
+        send_bundles(0, 1);
+      end
+
+      // fourth request of the stream, then one more edge on odd steps
+      while (shown < 4) begin
+        @(posedge fabric_clk);
+        #(fabric_period / 10.0);
+        if (axi_arvalid && !was_shown)
+          shown++;
+        was_shown = axi_arvalid;
+        if (++edges > 4000)
+          stop($sformatf("core reset sweep: step %0d, request stream never started", step));
+      end
+      if (step % 2) begin
+        @(posedge fabric_clk);
+        #(fabric_period / 10.0);
+      end
+      #(0.1 * (step / 2));
+      core_rst_n = 0;
+      #(core_period * 32);
+      core_rst_n = 1;
+      describe_shared(0);
+      wait_idle(8);
+      if (old_shown > most)
+        most = old_shown;
+      if (latest_old_shown > latest)
+        latest = latest_old_shown;
+    end
+    l2_normal();
+    $display("core reset sweep: at most %0d old requests shown at or after a fall, the latest first shown %0.3f ns after it", most, latest);
   endtask
 
   // FABRIC RESET
