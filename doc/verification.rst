@@ -250,7 +250,13 @@ After the RTL change at ce04f69 (window sizes no longer loaded on a header's arr
      - 18 of 20
      - 18 of 20
 
-Mutants 2 and 16 were caught by cases added for them (``test=table`` and the test-mode traffic of ``test=resets``). Mutant 92, which moves the fabric side of ``kc_reset_handshake`` from clear to release one state early, is now caught by ``test=fabric_reset +seed=78``: in the sweep at the end of the run the last beat is taken at the second edge of the reset, and the block asks for that complete window again. The RTL changes since 741af5c moved the numbers of the draw by one in places, but the survivors are the same three changes. On ee47b68 they are mutants 11, 90 and 96, listed here with their numbers on 741af5c:
+Mutants 2 and 16 were caught by cases added for them (``test=table`` and the test-mode traffic of ``test=resets``). The RTL changes since 741af5c moved the numbers of the draw by one in places.
+
+On commit 501efee (bench of that commit, lock table of 700d7dc) the mutants group catches 29 of 30 mutants over all modules and 18 of 21 in control logic, with mutant 109 proven equivalent. Mutant 110, which turns the round-robin pointer in cycles in which not both engines ask, is caught by ``test=fairness``.
+
+Mutant 90 is caught by ``test=core_reset``. The bench counts the requests that the block treats as old and that are on the AXI port at or after the fall of ``core_rst_n``. It fails when there are more than three, or when one of them is first sampled after the sixth fabric edge from the fall. The sixth edge follows from the interface specification (Core reset alone). With ``axi_arready`` high at every edge, a request shown at the fall and two moves two fabric cycles apart make the three allowed, and the edge at which the fabric side sees the reset does not depend on L2. A sweep at the end of that run steps the fall by 0.1 ns over the 5 ns in which both clocks return to one phase, over a steady stream of requests. On the RTL the sweep shows at most three old requests, the latest first sampled 6.675 ns after the fall. With the mutant, about one step in ten shows a fourth request, 7.5 to 7.9 ns after the fall.
+
+The survivors are mutants 11, 92 and 96:
 
 .. list-table::
    :header-rows: 1
@@ -259,13 +265,13 @@ Mutants 2 and 16 were caught by cases added for them (``test=table`` and the tes
    * - mutant
      - change
      - answer
-   * - 10 (11 on ee47b68)
+   * - 11
      - ``kc_clock_gate``: test enable inverted at the read clock gate of copy 0, bank 3
      - survives; the macro's own read enable holds its data whenever the gate is open without cause, so no input can tell
-   * - 90
-     - ``kc_reset_handshake``, fabric side: the core's reset flag left out of ``running``
+   * - 92
+     - ``kc_reset_handshake``, fabric side: the clear state left for release while ``fabric_rst_n`` is still low
      - survives; see Misses
-   * - 95 (96 on ee47b68)
+   * - 96
      - ``kc_reset_handshake``, core side: a new request entered while the fabric still acknowledges
      - survives; see Misses
 
@@ -282,9 +288,10 @@ Run time
 Misses
 ~~~~~~
 
-* Mutant 90 gives the fabric side one more cycle of running after the core's reset flag arrives. A request could then be shown a cycle later after a core reset. The bench counts every request shown up to 12 ns after the fall as old, and this mutant stays inside that window. The interface now bounds these requests at three at the rated clocks, which the bench does not yet count.
-* Mutant 95 lets the core side of the reset handshake start a new request while the fabric side still acknowledges the last one. Back-to-back core resets with gaps of 1 to 12 cycles reach that state, but the difference stays inside the crossing and only moves the end of the handshake by a cycle, which the interface does not bound either.
-* Mutant 10 is equivalent at the ports (see above).
+* Mutant 92 makes the fabric side of the reset handshake leave its clear state while ``fabric_rst_n`` is still low. During a long fabric reset the handshake then goes round clear, release and request about every twelve fabric cycles, and the core side runs between rounds. Its requests in those gaps are dropped and queued again at the next round, and no beat can cross because both pointers of the response FIFO were cleared. ``axi_arvalid`` and ``axi_rready`` are held low by the fabric reset throughout, and everything up to the first clear is as in the RTL, so a beat taken at the first or second edge is handled the same. The one change at the ports is the time the fabric side starts again after the pin rises. Over 75 fabric resets, ``axi_rready`` first rose 8 to 10 fabric edges after the pin rose on the RTL and 6 to 14 edges with the mutant. The interface bounds neither that time nor the time of the repeated requests, so the mutant survives. ``test=fabric_reset +seed=78`` caught it while the bench held that a window whose last beat was taken at the second edge is never requested again, which the interface now allows.
+* Mutant 96 lets the core side of the reset handshake start a new request while the fabric side still acknowledges the last one. Back-to-back core resets with gaps of 1 to 12 cycles reach that state, but the difference stays inside the crossing and only moves the end of the handshake by a cycle, which the interface does not bound either.
+* Mutant 11 is equivalent at the ports (see above).
+* The bench still takes a request shown up to 12 ns after the fall of ``core_rst_n`` as old. The count of three and the sixth-edge bound narrow what it accepts inside that window but do not replace it, and the sweep that shows mutant 90 needs a steady request stream with ``axi_arready`` always high.
 
 No run fails on commit 741af5c. On ee47b68 none fails on the RTL or on the synthesized netlist.
 
