@@ -7,6 +7,9 @@ const
   TAGS: 3;                        -- buffer 1 uses window 0 only
   FORWARDING: 2;                  -- 2 as built, see VICTIM
   PACKETS: true;                  -- engine 0 sends descriptor writes and invalidations
+  STARVATION: true;               -- as built, see STARVED ENGINES
+  WATCH_WAITS: true;              -- ghost count of locks while a miss waits
+  WAIT_BOUND: 4 * WINDOWS + 1;    -- see WAITING
 
 type
   engine_t: 0..1;
@@ -21,6 +24,8 @@ type
   buffer_t: 0..BUFFERS-1;
   tag_t: 0..TAGS-1;               -- buffer * INDICES + window index
   size_t: 0..INDICES;
+  taken_t: 0..WINDOWS;
+  wait_t: 0..WAIT_BOUND+1;        -- saturates one above the bound
 
   fill_t: enum { FREE, FILLING, RESIDENT };
   clause_t: enum { EMPTY, WAITING, LOCKING, LOCKED, ISSUED };
@@ -54,6 +59,9 @@ var
   head: array [engine_t] of slot_t;
   count: array [engine_t] of slot_count_t;
   priority: engine_t;                        -- round robin, next engine to win
+  starved: array [engine_t] of boolean;      -- miss found no victim in the last cycle
+  request_pending: boolean;                  -- fetch at the last edge, burst address loading
+  waited: array [engine_t] of wait_t;        -- ghost, the other engine's locks during a miss
 
   packet: array [engine_t] of packet_r;      -- held at the clause interface
 
@@ -207,19 +215,23 @@ begin
   window[e][s][w].zero := beyond(window[e][s][w].tag);
 end;
 
-function wants_entry(e: engine_t): boolean;
+function miss_window(e: engine_t): select_choice_t;
 var s: slot_t;
 begin
-  if !searching(e) then
-    return false;
+  if searching(e) then
+    s := search_slot(e);
+    for w: select_t do
+      if missing(e, s, w) & hit_entry(e, s, w) = ENTRIES then
+        return w;
+      endif;
+    end;
   endif;
-  s := search_slot(e);
-  for w: select_t do
-    if missing(e, s, w) & hit_entry(e, s, w) = ENTRIES then
-      return true;
-    endif;
-  end;
-  return false;
+  return WINDOWS;
+end;
+
+function wants_entry(e: engine_t): boolean;
+begin
+  return miss_window(e) != WINDOWS;
 end;
 
 function wants_packet(e: engine_t): boolean;
@@ -227,17 +239,58 @@ begin
   return !searching(e) & packet[e].kind != NO_PACKET;
 end;
 
-function asks(e: engine_t): boolean;
+-- ALLOCATOR
+
+function lock_allowed(e: engine_t): boolean;
 begin
-  return wants_entry(e) | wants_packet(e);
+  return searching(e) & !starved[1 - e];
 end;
 
-function winner(): engine_t;
+-- FORWARDING 2 is the design. 1 keeps out only the allocating engine's own
+-- hits and 0 none, and both must fail. With 1 the victim depends on the
+-- engine, because it is found before the grant.
+function victim(e: engine_t): choice_t;
+var kept: array [entry_t] of boolean;
+    x: choice_t;
 begin
-  if asks(priority) | !asks(1 - priority) then
-    return priority;
+  for y: entry_t do
+    if fill[y] = FREE then
+      return y;
+    endif;
+    kept[y] := false;
+  end;
+  for f: engine_t do
+    if lock_allowed(f) & (FORWARDING = 2 | (FORWARDING = 1 & f = e)) then
+      for w: select_t do
+        x := hit_entry(f, search_slot(f), w);
+        if x != ENTRIES then
+          kept[x] := true;
+        endif;
+      end;
+    endif;
+  end;
+  for r: rank_t do
+    if candidate(released[r]) & !kept[released[r]] then
+      return released[r];
+    endif;
+  end;
+  return ENTRIES;
+end;
+
+-- A miss asks only in a cycle in which it can allocate. The fill request
+-- register loads the burst address in the cycle after a fetch, so a miss
+-- that fetches cannot ask in that cycle.
+function allocation_ready(e: engine_t): boolean;
+begin
+  if !wants_entry(e) | victim(e) = ENTRIES then
+    return false;
   endif;
-  return 1 - priority;
+  return !request_pending | beyond(window[e][search_slot(e)][miss_window(e)].tag);
+end;
+
+function asks(e: engine_t): boolean;
+begin
+  return wants_packet(e) | allocation_ready(e);
 end;
 
 function headers_named(): boolean;
@@ -252,7 +305,7 @@ end;
 
 function packet_granted(e: engine_t): boolean;
 begin
-  return headers_named() & wants_packet(e) & winner() = e;
+  return headers_named() & wants_packet(e) & (priority = e | !asks(1 - e));
 end;
 
 -- ENVIRONMENT
@@ -297,6 +350,11 @@ begin
     packet[e].kind := NO_PACKET;
   end;
   priority := 0;
+  for e: engine_t do
+    starved[e] := false;
+  end;
+  request_pending := false;
+  undefine waited;
 end;
 
 ruleset e: 0..0 do
@@ -310,7 +368,7 @@ end;
 
 ruleset e: engine_t; first: tag_t; second: 0..TAGS do
   rule "header reaches the search port"
-    searching(e) & clause[e][search_slot(e)] = WAITING
+    (WINDOWS > 1 | second = TAGS) & searching(e) & clause[e][search_slot(e)] = WAITING
   ==>
   var s: slot_t;
   begin
@@ -384,14 +442,20 @@ var
   port_slot: array [engine_t] of slot_t;
   hit: array [engine_t] of array [select_t] of choice_t;
   ask: array [engine_t] of select_choice_t;
+  allowed: array [engine_t] of boolean;
   entry_request: array [engine_t] of boolean;
+  ready: array [engine_t] of boolean;
   packet_request: array [engine_t] of boolean;
+  request: array [engine_t] of boolean;
   granted: boolean;
   winning: engine_t;
   packet_cycle: boolean;
-  hit_now: array [entry_t] of boolean;
+  kept: array [engine_t] of array [entry_t] of boolean;
+  found: array [engine_t] of choice_t;
   v: choice_t;
+  fetch: boolean;
   oldest: choice_t;
+  taken: array [engine_t] of taken_t;
   issue: array [engine_t] of array [slot_t] of boolean;
   last_release: array [entry_t] of boolean;
   accept: array [engine_t] of boolean;
@@ -422,66 +486,91 @@ begin
       undefine port_slot[e];
       undefine hit[e];
     endif;
-    entry_request[e] := port[e] & ask[e] != WINDOWS;
+    allowed[e] := port[e] & !starved[1 - e];
+    entry_request[e] := ask[e] != WINDOWS;
     packet_request[e] := !port[e] & packet[e].kind != NO_PACKET;
   end;
 
+  -- VICTIM
+  -- The same choice as victim(), from the hits found above.
+  for e: engine_t do
+    for x: entry_t do
+      kept[e][x] := false;
+    end;
+    for f: engine_t do
+      if allowed[f] & (FORWARDING = 2 | (FORWARDING = 1 & f = e)) then
+        for w: select_t do
+          if hit[f][w] != ENTRIES then
+            kept[e][hit[f][w]] := true;
+          endif;
+        end;
+      endif;
+    end;
+  end;
+  oldest := ENTRIES;
+  for e: engine_t do
+    found[e] := ENTRIES;
+  end;
+  for x: entry_t do
+    if fill[x] = FREE & found[0] = ENTRIES then
+      found[0] := x;
+      found[1] := x;
+    endif;
+  end;
+  for r: rank_t do
+    if oldest = ENTRIES & candidate(released[r]) then
+      oldest := released[r];
+    endif;
+    for e: engine_t do
+      if found[e] = ENTRIES & candidate(released[r]) & !kept[e][released[r]] then
+        found[e] := released[r];
+      endif;
+    end;
+  end;
+
   -- ALLOCATOR
+  for e: engine_t do
+    ready[e] := false;
+    if entry_request[e] & found[e] != ENTRIES then
+      ready[e] := !request_pending | beyond(window[e][port_slot[e]][ask[e]].tag);
+    endif;
+    request[e] := ready[e] | packet_request[e];
+  end;
   granted := false;
-  if entry_request[priority] | packet_request[priority] then
+  if request[priority] then
     granted := true;
     winning := priority;
   else
     for e: engine_t do
-      if !granted & (entry_request[e] | packet_request[e]) then
+      if !granted & request[e] then
         granted := true;
         winning := e;
       endif;
     end;
   endif;
-  -- the pointer moves only in a cycle in which both engines ask
-  if (entry_request[0] | packet_request[0]) & (entry_request[1] | packet_request[1]) then
+  if request[0] & request[1] then
     priority := 1 - priority;
   endif;
   packet_cycle := granted & packet_request[winning];
-
-  -- VICTIM
-  -- FORWARDING 2 is the design. 1 keeps out only the allocating engine's
-  -- own hits and 0 none, and both must fail.
-  for x: entry_t do
-    hit_now[x] := false;
-  end;
-  if !packet_cycle then
-    for e: engine_t do
-      if port[e] & (FORWARDING = 2 | (FORWARDING = 1 & granted & e = winning)) then
-        for w: select_t do
-          if hit[e][w] != ENTRIES then
-            hit_now[hit[e][w]] := true;
-          endif;
-        end;
-      endif;
-    end;
-  endif;
   v := ENTRIES;
-  oldest := ENTRIES;
+  fetch := false;
   if granted & !packet_cycle then
-    for x: entry_t do
-      if v = ENTRIES & fill[x] = FREE then
-        v := x;
-      endif;
-    end;
-    for r: rank_t do
-      if oldest = ENTRIES & candidate(released[r]) then
-        oldest := released[r];
-      endif;
-      if v = ENTRIES & candidate(released[r]) & !hit_now[released[r]] then
-        v := released[r];
-      endif;
-    end;
-    cover "full-table wait" v = ENTRIES;
-    cover "a same-cycle hit takes the oldest entry out of victim choice"
-      FORWARDING = 0 | (oldest != ENTRIES & hit_now[oldest]);
+    v := found[winning];
+    fetch := !beyond(window[winning][port_slot[winning]][ask[winning]].tag);
   endif;
+
+  cover "full-table wait"
+    exists e: engine_t do entry_request[e] & found[e] = ENTRIES end;
+  cover "a same-cycle hit takes the oldest entry out of victim choice"
+    FORWARDING = 0
+    | exists e: engine_t do entry_request[e] & oldest != ENTRIES & kept[e][oldest] end;
+  cover "a fetching miss waits for the fill request register"
+    exists e: engine_t do entry_request[e] & found[e] != ENTRIES & !ready[e] end;
+  -- never reached with one slot per engine
+  cover "hits wait while the other engine is starved"
+    !STARVATION | SLOTS = 1 | exists e: engine_t do
+      port[e] & !allowed[e] & exists w: select_t do hit[e][w] != ENTRIES end
+    end;
 
   -- ISSUE AND RELEASE
   for e: engine_t do
@@ -502,6 +591,7 @@ begin
   -- WRITES
 
   for e: engine_t do
+    taken[e] := 0;
     for t: slot_t do
       if issue[e][t] then
         clause[e][t] := ISSUED;
@@ -531,14 +621,16 @@ begin
       fill[v] := FILLING;
     endif;
     note_lock(winning, s, ask[winning], v);
+    taken[winning] := 1;
   endif;
 
   if !packet_cycle then
     for e: engine_t do
-      if port[e] then
+      if allowed[e] then
         for w: select_t do
           if hit[e][w] != ENTRIES then
             note_lock(e, port_slot[e], w, hit[e][w]);
+            taken[e] := taken[e] + 1;
           endif;
         end;
       endif;
@@ -575,6 +667,24 @@ begin
     undefine packet[winning];
     packet[winning].kind := NO_PACKET;
   endif;
+
+  -- WAITING MISSES
+  -- A miss that took no lock at this edge adds the other engine's new
+  -- locks to its count, and any lock of its own clause ends the wait.
+  for e: engine_t do
+    if WATCH_WAITS & entry_request[e] & taken[e] = 0 then
+      if isundefined(waited[e]) then
+        waited[e] := 0;
+      endif;
+      if waited[e] + taken[1 - e] > WAIT_BOUND then
+        waited[e] := WAIT_BOUND + 1;
+      else
+        waited[e] := waited[e] + taken[1 - e];
+      endif;
+    else
+      undefine waited[e];
+    endif;
+  end;
 
   for e: engine_t do
     if accept[e] then
@@ -613,6 +723,17 @@ begin
     endif;
   end;
   forget_order();
+
+  -- STARVED ENGINES
+  -- An engine whose miss found no victim holds the other engine's hits in
+  -- the next cycle. They neither lock nor leave victim choice, so the other
+  -- engine's locked clauses run and release without being replaced.
+  -- Both registers act only on a clause at a search port, so they are kept
+  -- only while one is there, to keep the state space small.
+  for e: engine_t do
+    starved[e] := STARVATION & entry_request[e] & found[e] = ENTRIES & searching(1 - e);
+  end;
+  request_pending := fetch & exists e: engine_t do searching(e) end;
 end;
 end;
 
@@ -723,6 +844,19 @@ end;
 
 invariant "headers lock in order and only the search port locks"
   order_ok();
+
+-- WAITING
+
+-- At an edge the other engine locks at most WINDOWS windows, all in the
+-- clause at its search port. While a miss waits, its hits lock only at the
+-- first edge and at the edge after one that had a victim which the miss did
+-- not take. A miss passes a victim at most three times: in the one turn that
+-- the round robin lets the other engine win, and in the two cycles in which
+-- the fill request register is busy, after a fetch just before the wait and
+-- after a fetch granted in that turn. Four edges of hits and the allocation
+-- of that turn give the bound.
+invariant "the other engine takes a bounded number of locks while a miss waits"
+  forall e: engine_t do isundefined(waited[e]) | waited[e] <= WAIT_BOUND end;
 
 -- DEADLOCK
 
