@@ -29,6 +29,14 @@ Pipeline model
 
 The pipeline has exactly one same-cycle forwarding. An entry that either search port hits in a cycle is not a victim candidate in that cycle. The constant ``FORWARDING`` selects it (2 as built, 1 for the allocating engine's own hits only, 0 for none), and both weaker settings fail.
 
+The allocator in the pipeline model follows the lock table as built. A miss asks for the grant only in a cycle in which it can allocate. A free entry or a victim candidate must exist, and a window that has to be fetched also needs room in the fill request register. The register loads the burst address in the cycle after a fetch, so a fetching miss cannot ask in that cycle. The round-robin pointer moves only in a cycle in which both engines ask in this sense or with packets.
+
+An engine whose miss finds no victim is starved in the next cycle. While an engine is starved, the other engine's hits neither lock nor leave victim choice. That engine's header then waits at its search port while its locked clauses run and release, and the entries they free can go to the starved miss. The constant ``STARVATION`` switches the rule off.
+
+A ghost count follows each waiting miss. At every edge at which the miss asks and its clause takes no lock, the count adds the windows that the other engine locks. Any lock of the waiting clause ends the wait and undefines the count. The count saturates one above its bound. The constant ``WATCH_WAITS`` leaves it out of the three-tag run, where it would take the run close to five minutes.
+
+The message model has no cycles and no arbiter. Its search port takes the hits and a victim in one step, and a search that finds no victim changes nothing, so neither rule alters it.
+
 What the pipeline leaves to the message model:
 
 * Fills complete in one step (the last beat), with no error response, because the beats are checked in the message model.
@@ -79,6 +87,14 @@ Three entries is the smallest table in which a header of two windows can meet a 
      - 2
      - 4
      - packets
+   * - pipeline, two slots
+     - 2
+     - 2
+     - 1
+     - 3
+     - packets, headers of two windows
+
+One engine can hold off the other's miss only with overlapping clauses, where a new clause hits an entry in the cycle after an older clause of the same engine releases it. This needs two clause slots, so the one-slot runs cannot show it. With two slots and two windows per header, two entries would deadlock (each search port holding one entry and waiting for a second), and at three entries the run without the rule found no counterexample within 30 minutes (63 million states). We therefore check the rule at two entries with one window per header. The waiting engine then holds one entry in an issued clause, and the other engine's one-window clauses can keep the second entry locked. One entry would show the fault too, but there a fetch always leaves no victim, so several covers cannot be met. At three entries with one window per header no engine can be held off.
 
 Common to all runs: two engines, two beats per window, buffers of two windows (the third tag is window 0 of buffer 1), one request FIFO entry and one response FIFO entry. The refill run has two bases and writes size 1 over a reset size of 0, so both fetched and zero windows occur. We did not model a header with no valid window, overlapping resets (a reset of one domain during the other's handshake), both resets together, or the front end between issue and the release of the last bundle.
 
@@ -125,6 +141,9 @@ Properties
    * - a packet executes only when no earlier header of its engine is locking
      - assertion
      - both
+   * - while a miss waits, the other engine locks at most 4 x WINDOWS + 1 windows
+     - invariant
+     - pipeline (four tags, two slots)
    * - the oldest clause of each engine finishes locking and issues
      - liveness
      - message
@@ -137,12 +156,23 @@ Properties
 
 Liveness in rumur means that from every reachable state a state with the property can still be reached. Without resets a clause leaves the queue only by issuing, so the property is that every clause present has issued. With resets a core reset would reach that trivially. So a ghost watch may mark the clause at a search port, a core reset is not allowed while it is watched, and the property is that the watch ends because that clause issued. In the pipeline model the target is the end of locking, because issue then waits only for fills, and the message model checks those.
 
+Liveness in rumur cannot find a miss that waits for ever, because a state in which the miss got its entry can always still be reached. The ghost count checks instead that the other engine cannot keep locking while the miss waits. Its bound follows from the starvation rule:
+
+* At one edge the other engine locks at most WINDOWS windows, because only the clause at its search port locks.
+* Its hits lock only at the first edge of the wait and at an edge that follows one in which a victim existed and the miss did not take it.
+* The miss loses the grant with a victim at most once in a wait. The pointer then moves to the waiting engine and stays there, since it moves only when both engines ask, and with the pointer at its engine the waiting miss wins.
+* A victim also goes untaken when the fill request register is loading after a fetch. That happens at most twice in a wait, after a fetch just before the wait and after a fetch granted to the other engine in its one turn. The other engine cannot fetch at any other time in the wait, because whenever it can, the waiting miss asks as well.
+
+This gives at most four edges of hits and the allocation of the lost turn, or 4 x WINDOWS + 1 windows. The bound is 5 in the two-slot run, 9 in the four-tag run and 17 at the four windows per header of the built table. The largest count reached is 3 in the two-slot run and 2 in the four-tag run.
+
+The check proves, at the sizes run, that a waiting miss is held off only by clauses that were locked when its wait began and by a bounded number of new locks. With the liveness property, the wait therefore ends once those clauses release. It does not bound the wait in cycles, because the model lets a clause run for any time before its last bundle. It counts locks only, not packets, which hold both search ports for a cycle but lock nothing. A hit that waits because the other engine is starved is not counted either, since that wait ends when the other engine's miss is served. The argument above carries the bound to the built sizes, and the model does not check those sizes.
+
 Each run must also reach certain cases, checked with rumur's ``cover``: the full-table wait, a stale mark on a filling entry, an issued clause holding a stale entry, both engines holding one entry, an error-zeroed window at issue, a drain after a core reset with a burst outstanding, a fabric reset with a refill in flight, both engines asking the allocator in one cycle, and a same-cycle hit taking the oldest entry out of victim choice. A run that leaves a feature out counts its covers as met.
 
 Results
 -------
 
-``make model`` ran every run in 9 min 43 s of wall time on a shared machine, compilation included. Each run below passed every property and met every cover. The last two must fail, and ``make model`` fails if either of them passes or fails another property.
+``make model`` ran every run in 7 min 49 s of wall time on a shared machine, compilation included. Each run below passed every property and met every cover. The last three must fail, and ``make model`` fails if any of them passes or fails another property.
 
 .. list-table::
    :header-rows: 1
@@ -155,40 +185,50 @@ Results
    * - message, lock table (``model-lock-table``)
      - 705,904
      - 5,994,584
-     - 81 s
+     - 59 s
      - pass
    * - message, clause queue (``model-clause-queue``)
      - 625,542
      - 5,062,026
-     - 68 s
+     - 51 s
      - pass
    * - message, refill and resets (``model-refill``)
      - 1,046,060
      - 9,522,808
-     - 60 s
+     - 43 s
      - pass
    * - pipeline (``model-pipeline``)
-     - 2,591,231
-     - 8,101,053
-     - 200 s
+     - 2,787,771
+     - 8,705,946
+     - 178 s
      - pass
    * - pipeline, four tags (``model-pipeline-wide``)
-     - 408,589
-     - 1,091,878
-     - 61 s
+     - 496,506
+     - 1,296,162
+     - 49 s
+     - pass
+   * - pipeline, two slots (``model-pipeline-slots``)
+     - 163,131
+     - 578,417
+     - 16 s
      - pass
    * - pipeline, ``FORWARDING`` 0 (``model-no-forwarding``)
-     - 70,519
-     - 117,609
-     - 2 s
+     - 42,769
+     - 72,382
+     - 0 s
      - fails ownership, case 1
    * - pipeline with four tags, ``FORWARDING`` 1 (``model-own-forwarding``)
-     - 55,775
-     - 99,632
+     - 42,790
+     - 68,786
      - 1 s
      - fails ownership, case 2
+   * - pipeline with two slots, ``STARVATION`` false (``model-no-starvation``)
+     - 160,181
+     - 523,950
+     - 5 s
+     - fails the wait bound, case 8
 
-The message model takes 209 s over its three runs and the pipeline model 261 s over its two. Most of each pipeline run is rumur's liveness proof. The dropped-beat rule was never used: in 1.05 million states of the refill run no beat reached the core for an entry that was not filling, because each FIFO is cleared by the handshake before the entry can change.
+The message model takes 153 s over its three runs and the pipeline model 243 s over its three passing runs. Most of each pipeline run is rumur's liveness proof. The failing runs stop at the first counterexample, and their state counts vary from run to run because the four threads explore in no fixed order. The dropped-beat rule was never used: in 1.05 million states of the refill run no beat reached the core for an entry that was not filling, because each FIFO is cleared by the handshake before the entry can change.
 
 Decisions
 ---------
@@ -196,7 +236,8 @@ Decisions
 The rules left these open. Each model follows the choice below, and so must the RTL.
 
 * A descriptor write or invalidation waits at the clause interface with ``seqN_clause_ready`` low, so later headers wait behind it.
-* A miss asks the allocator only in a cycle in which it can allocate (an allocatable entry exists and, for a window that has to be fetched, the fill request register has room). The round-robin pointer moves only in a cycle in which both engines ask. A lone request is granted whatever the pointer says.
+* A miss asks the allocator only in a cycle in which it can allocate, with a victim and, for a window that must be fetched, room in the fill request register. The round-robin pointer moves only in a cycle in which both engines ask in this sense or with packets. A lone request is granted whatever the pointer says.
+* An engine whose miss finds no victim in a cycle is starved in the next cycle, also when a packet holds the search ports. The other engine's hits then lock nothing and stay in victim choice. When both engines are starved, no hit locks until a miss allocates.
 * A header taken at an edge reaches the search port in the next cycle. A packet taken at an edge asks the allocator from the next cycle, or from the cycle after the last earlier header finished locking if that is later.
 * A hit's lock, an allocation and a stale mark are written at the end of the cycle, so the other engine sees them in the next cycle. The only same-cycle forwarding is the one above, and it covers the hits of both ports, including the allocating engine's own other windows.
 * A clause becomes locked at the end of the cycle of its last lock and issues one cycle later at the earliest. A later clause of an engine may issue before an earlier one that waits for a fill, and its bundles still follow in slot order.
@@ -212,7 +253,7 @@ The rules left these open. Each model follows the choice below, and so must the 
 
 Two results bear on other documents:
 
-* The table cannot deadlock if LOCK_ENTRIES is at least 2 x (4 - 1) + 1 = 7, because only the two search ports' headers can hold locks while waiting, and each holds at most three entries. The allowed range of 16 to 64 meets this with room, and no reserve of entries for the oldest clause is needed.
+* The table cannot deadlock if LOCK_ENTRIES is at least 2 x (4 - 1) + 1 = 7, because only the two search ports' headers can hold locks while waiting, and each holds at most three entries. Neither engine can hold off the other's miss by locking anew. While that miss finds no victim, the first engine's hits lock nothing, so its locked clauses run and release, and only the entries held at the two search ports stay locked. During one wait the other engine takes at most 4 x 4 + 1 = 17 locks (see Properties). The allowed range of 16 to 64 entries meets the deadlock bound with room, and no reserve of entries for the oldest clause is needed.
 * A header that names one window in two slots normally maps both to one entry. If the other engine's descriptor write or invalidation lands between the allocation and the next lookup, the second slot misses and gets its own entry (case 3). The two slots then read different descriptor versions and sit in different rows of a bank. More generally, a header locked across another engine's descriptor write sees each window as its descriptor was when that window locked. A reference model that resolves a header against one descriptor state, or keys bank rows by window, must allow for this.
 
 Counterexamples
@@ -234,16 +275,15 @@ Without the forwarding, entry 0 is re-tagged (1,0) in cycle 7 while C locks it f
 
 Case 2, a hit by one engine and the other's allocation in one cycle (pipeline with four tags, ``FORWARDING`` 1).
 
-1. Engine 1 takes A = {(0,0)}.
-2. Entry 0 gets (0,0), filling.
-3. The last beat of entry 0 is written. Engine 0 takes B = {(0,0), (0,1)}.
-4. A issues. B hits entry 0 and gets entry 1 for (0,1), resident and zero.
-5. A releases.
-6. B releases. Entries 0 and 1 become unlocked in one cycle, entry 0 counting as the earlier. Engine 1 takes C = {(1,0), (1,1)}.
-7. C's (1,0) gets entry 2. Engine 0 takes D = {(0,0), (0,0)}.
-8. C's (1,1) misses and is granted. In the same cycle both of D's windows hit entry 0, the least recently released.
+1. Engine 1 takes A = {(0,0), (0,1)}.
+2. A's (0,0) gets entry 0, filling.
+3. The last beat of entry 0 is written. A's (0,1) gets entry 1, resident and zero.
+4. A issues. Engine 0 takes B = {(1,0), (1,1)}.
+5. A releases. Entries 0 and 1 become unlocked in one cycle, entry 0 counting as the earlier. B's (1,0) gets entry 2, filling.
+6. The last beat of entry 2 is written. Engine 1 takes C = {(0,0), (0,0)}. B's (1,1) misses but cannot ask, because the fill request register is loading entry 2's burst address.
+7. B's (1,1) is granted. In the same cycle both of C's windows hit entry 0, the least recently released.
 
-With only the allocating engine's hits forwarded, entry 0 becomes (1,1) under D's new lock. As built, the victim is entry 1, and D reads (0,0).
+With only the allocating engine's hits forwarded, entry 0 becomes (1,1) under C's new lock. As built, the victim is entry 1, and C reads (0,0).
 
 Case 3, deadlock at two entries and one window in two entries (message model, lock table run with two entries). Both buffers are full size.
 
@@ -268,4 +308,16 @@ Case 6, a clause that holds a stale entry never issues (message model, lock tabl
 
 Case 7, no requeue after a fabric reset (message model, refill run, with the requeue removed). The fabric reset starts, and before the core side sees the flag it pushes entry 0's request into the request FIFO. The handshake then clears that FIFO, so the request is lost even though it never reached the fabric side. Entry 0 stays filling and the clause holding it never issues, so liveness fails. The requeue must therefore take every filling entry whose request has left the core's queue, not only those shown on AR. The testbench case is a fabric reset in each cycle of a refill, from the push into the crossing to the last beat, checking that the clause issues with the window's data after the repeated burst.
 
-Cases 1 and 2 are the ``model-no-forwarding`` and ``model-own-forwarding`` targets. We found cases 3 to 7 by changing one rule or size in a copy of the message model. Each such copy fails within a few seconds, and is not kept as a target.
+Case 8, a miss held off by the other engine's clauses (pipeline with two slots, ``STARVATION`` false). Buffer 0 is one window long, so (0,1) reads as zero.
+
+1. Engine 0 takes A = {(0,0)}.
+2. A's (0,0) gets entry 0, filling. Engine 0 takes B = {(1,0)} and engine 1 takes C = {(0,1)}.
+3. The last beat of entry 0 is written. B's (1,0) misses but cannot ask, because the fill request register is loading entry 0's burst address. C's (0,1) gets entry 1, resident and zero. Engine 1 takes D = {(0,1)}.
+4. A and C issue. D hits entry 1 and locks it. B finds no victim, since entry 0 is held by A and entry 1 is held by C and hit by D.
+5. C releases.
+6. D releases, and engine 1 takes E = {(0,1)}.
+7. E hits entry 1, which became unlocked at the last edge, so E takes it out of victim choice and locks it. Engine 1 takes F = {(0,1)}.
+
+A's last bundle never comes, and engine 1 goes on in the same way with new clauses. B never finds a victim, and engine 1 takes a sixth lock while B waits, one above the bound of 5. With the rule, B's engine is starved from cycle 5. E's hit then neither locks entry 1 nor keeps it out of victim choice, and B's (1,0) gets entry 1 in cycle 7. The testbench case is one engine sending headers that all hit, at full rate, while every entry is locked and the other engine's header misses. The miss must get an entry once the clauses that the first engine had locked before it release.
+
+Cases 1, 2 and 8 are the faults that the ``model-no-forwarding``, ``model-own-forwarding`` and ``model-no-starvation`` targets find. Their traces can differ from run to run but show the same fault. We found cases 3 to 7 by changing one rule or size in a copy of the message model. Each such copy fails within a few seconds, and is not kept as a target.

@@ -95,7 +95,7 @@ The lock table has ``LOCK_ENTRIES`` entries, shared by both engines. An entry ho
 - The fill request register loads the burst address in the cycle after each fetch and cannot take a new request in that cycle. Misses that have to be fetched therefore allocate at most one every second cycle, shared by both engines, which is several times the rate at which the AXI port returns windows. A window beyond its buffer needs no fetch and can allocate in any cycle.
 - The table is read and written in the same cycle, so the only table write that a lookup cannot see is one made in the same cycle. A lock set by either search port in the cycle of an allocation is therefore forwarded to victim choice, and takes its entry out of it.
 - Packets (descriptor writes and invalidations) are granted by the same arbiter. In the cycle a packet is granted, no lookup takes effect.
-- Headers of one engine are looked up in order, one at a time. The clause at the search port holds at most three locks while it waits, and every older clause of its engine is fully locked and will run and release. The other engine's later clauses could still lock every released entry again (six slots of four windows hold 24 locks against 16 entries), so a miss could wait for as long as that engine keeps sending. An engine whose miss found no allocatable entry in the last cycle therefore keeps the other engine's hits from locking, and from leaving victim choice. The clauses locked by then run and release, and because the two clauses at the search ports hold at most six locks, an entry becomes allocatable at every allowed size. The other engine can still take that entry first, through the round robin, through a miss with no fetch in the cycle after a fetch, or through a hit in the next cycle, since the hold-off ends once an entry was allocatable. The turn then rests with the waiting engine, which gets the next entry that both engines ask for. Each of its windows therefore gets an entry within a few rounds of releases, whatever the other engine sends, and the oldest clause of each engine finishes locking in bounded time.
+- Headers of one engine are looked up in order, one at a time. The clause at the search port holds at most three locks while it waits, and every older clause of its engine is fully locked and will run and release. The other engine's later clauses could still lock every released entry again (six slots of four windows hold 24 locks against 16 entries), so a miss could wait for as long as that engine keeps sending. An engine whose miss found no allocatable entry in the last cycle therefore keeps the other engine's hits from locking, and from leaving victim choice. The clauses locked by then run and release, and because the two clauses at the search ports hold at most six locks, an entry becomes allocatable at every allowed size. The other engine can still take that entry first, through the round robin, through a miss with no fetch in the cycle after a fetch, or through a hit in the next cycle, since the hold-off ends once an entry was allocatable. The turn then rests with the waiting engine, which gets the next entry that both engines ask for. Each of its windows therefore gets an entry within a few rounds of releases, whatever the other engine sends, and the oldest clause of each engine finishes locking in bounded time. The pipeline model checks at its sizes that the other engine takes at most 4 x WINDOWS + 1 locks while a miss waits (protocol notes, Properties).
 - The hold-off acts only while a miss finds no allocatable entry, which needs every entry to be locked, filling or stale, so outside such waits clauses that hit keep the full bundle rate. During one, the other engine's hits wait even on entries that the waiting header holds itself, and an entry that they hit can be taken as the victim and fetched again later.
 
 The clock gates of the entry tags, the descriptors, the fill request and each engine's search and size registers open on enables taken from registered state. An entry's tag gate opens when an engine with its sizes loaded has a window left to lock and the entry is a possible victim (the lowest free entry, or with none free, any resident entry that is neither stale nor locked). A descriptor's gate opens while either engine's packet register holds a descriptor write to it, even one still waiting behind its engine's headers, and an engine's size gate opens while either engine holds a descriptor write. The search register's gate opens when a header is waiting or one can be taken into the slot that is looked up next, and the header is written when one is there and the search register is free (empty, or done with its header by hits or by the granted allocation). The exact write depends on the search result and the arbiter grant, which come too late for the gate's setup once the clock tree is built, so it only selects between the new value and the held one at the register's input. These gates therefore open in more cycles than they write. The search register's write also waits for a header to arrive, so the clause interface reaches its data inputs and not its gate. The header slots' gates still open on the clause handshake itself. With ``scan_en`` low, ``scripts/gate_enable_equiv.sh`` proves the flattened lock table equivalent, register by register, to the same RTL with every gate opened only on the exact write (2,938 points at commit 9ac6792, 838 s).
