@@ -77,3 +77,7 @@ base-17,5c71bb9,sign-off,+2.7,n/a,0.0,-8.8,0,0,9890.9,43.09,67513
 reduced-14,a5bd643,ECO repair on its extraction,+6.2,n/a,0.0,+3.0,n/a,n/a,n/a,48.27,n/a
 reduced-14,a5bd643,ECO reroute,n/a,n/a,n/a,n/a,0,0,n/a,48.27,n/a
 reduced-14,a5bd643,sign-off,+0.9,n/a,0.0,+0.8,0,0,9709.4,48.27,65887
+base-18,f12b2a7,place,n/a,n/a,n/a,n/a,n/a,n/a,8116.4,43.02,56768
+base-18,f12b2a7,tree,+5.8,n/a,0.0,+0.0,n/a,n/a,n/a,43.02,n/a
+reduced-18,f12b2a7,tree,-16.4,n/a,-231.5,+0.0,n/a,n/a,n/a,48.18,n/a
+reduced-18,f12b2a7,global route,-2.5,n/a,-2.5,-1.5,0,n/a,n/a,48.18,66116
