@@ -4,13 +4,13 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-17](runs/base-17-routed.png)
 
-**Status: not signed off; release 1.0 not made.** Run base-17 (`make signoff` of commit 5c71bb9, continuing the build of base-15 from its ECO stage) is the latest sign-off of the base revision (runs/base-17-eco.rst). Its ECO stage took clock gates whose registers were late on the extraction one level up the tree, which brought every port register within 29.0 ps of the mean (base-16: 59.4 ps, over sign-off's 50 ps), and its slew residue step took the data slew misses from 32 pins to one (323.5 ps against 320 ps). Setup passes at SS, TT and FF in both modes, and so do routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, the bench, coverage and mutants. Sign-off's verdict is SIGNOFF FAIL on hold: 65 endpoints at FF miss by up to 8.8 ps, west inputs whose budgets the stage counted from the old tree's reference register and scan links between moved read-port groups. The stage now reads the SDC again after its tree changes and keeps a 12 ps hold margin under moved gates (commit b9218c6, not yet through a routed run). The project's clock window misses as well (core_clk -54.9/+55.4 ps at SS against 40 ps). Base-16 (runs/base-16-signoff.rst) met hold and missed on slew and port-register skew.
+**Status: not signed off; release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (16 of 16 runs with the new `test=fairness`, 8.0 reads per clock at 6 cycles). Both revisions are being laid out again from synthesis of that RTL: run base-18 (`make signoff` of commit f12b2a7) and run reduced-18 have reached the global route and the detailed route (see Closed and open); neither has been through sign-off.
 
-The reduced revision's sign-off (reduced-14, runs/reduced-14-eco.rst) passes setup and hold at SS, TT and FF in both modes, port-register skew (33.5 ps), DRC, LVS, IR drop, routing, equivalence to the base netlist and the frozen logic check, and the pin check passes against base-17's final layout. The project's clock window holds (-35.2/+36.5 ps at SS). Its verdict is SIGNOFF FAIL only because the clocks check found a pending row with nothing under it (now removed); what is left open is data slew on 11 pins, 6.8 ps over the 320 ps limit at SS after the new route, and the record.
+The figures in the table below are therefore of the layouts of the RTL before the change (commit 277758f): runs base-17 (runs/base-17-eco.rst) and reduced-14 (runs/reduced-14-eco.rst). Base-17's sign-off met setup at every corner and mode and failed on hold (65 endpoints at FF, down to -8.8 ps); reduced-14's met setup and hold and left data slew on 11 pins open.
 
 ## Targets and results
 
-Base figures are from run base-17 (commit 5c71bb9; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-17-eco.rst). Reduced figures are from run reduced-14 (runs/reduced-14-eco.rst).
+Base figures are from run base-17 (commit 5c71bb9, on the RTL before the allocator change; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-17-eco.rst). Reduced figures are from run reduced-14 (runs/reduced-14-eco.rst).
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
@@ -66,13 +66,14 @@ The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-
 
 ## Closed and open
 
-Figures below are from run base-17 unless another run is named.
+Layout figures below are from run base-17 (RTL before the allocator change) unless another run is named.
 
 Closed:
 
 - the interface specification, the plan, and the review table, with finding M1 (six clause slots) and the review of the band above the macros (P1 to P9);
-- the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with two changes since, at ce04f69 (runs/rtl-size-load.rst) and 277758f (runs/rtl-gate-enables.rst);
-- the reference model and the self-checking testbench: all runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (base-17's sign-off, on RTL 277758f);
+- the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with three changes since, at ce04f69 (runs/rtl-size-load.rst), 277758f (runs/rtl-gate-enables.rst) and 700d7dc, the allocator (runs/rtl-allocator.rst, review findings A1 to A7);
+- the reference model and the self-checking testbench on RTL 700d7dc: all 12 runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (CI's run of commit 47c8e1f, and the bench group on commit 501efee for the old-request count after a core reset), with mutants 11, 92 and 96 surviving for the reasons in the verification notes;
+- the protocol models with the allocator as built, including the bound on the other engine's locks while a miss waits (`make model`, 7 min 49 s);
 - setup at SS, TT and FF in the functional and shift modes on the final database with extracted parasitics (base-17), and hold as well on base-16, the first run to close both; the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
 - routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (1.85% VDD, 1.93% VSS at 70.2 mW);
 - constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained, sdc and goals checks pass;
@@ -81,11 +82,13 @@ Closed:
 - port-register skew: every port register within 29.0 ps of the mean at SS (limit 50 ps), once the ECO stage moved late clock gates up the tree and removed the one-register leaf of `u_front1.skid_q[104]` (base-17);
 - the reduced revision's setup and hold at every corner and mode, port-register skew (33.5 ps), clock window (-35.2/+36.5 ps at SS), capacitance, DRC, LVS, IR drop, equivalence to the base netlist and the pin check on the final layouts (reduced-14);
 - the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes), and its route ended with no violation (reduced-12);
-- the gate-enable equivalence proof on RTL 277758f against the RTL before the change (2,938 points, runs/rtl-gate-enables.rst);
+- the gate-enable equivalence proof on RTL 700d7dc against itself with every gate opened only on its exact write (2,940 points, 409 s, runs/rtl-allocator.rst);
+- the locked limits with `cells = 50000` for both revisions, and pending rows keyed on the items that fail;
 - hand-off views at SS, TT and FF with per-mode SDC and pin table (each Liberty view written with its own corner alone), and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
+- the layout of RTL 700d7dc: base-18 and reduced-18 have not been through `make signoff`, so no figure of the current RTL's layout is signed off, and the rows of signoff/pending still give base-17's and reduced-14's figures;
 - hold on base-17: -6.7 ps at SS, -8.8 ps at FF (65 endpoints), west inputs counted from the old tree's reference register and scan links between moved read-port groups. The ECO stage reads the SDC again after its tree changes and keeps 12 ps of hold margin under moved gates (commit b9218c6), probed up to its repair only;
 - data slew: one pin at 323.5 ps at SS (limit 320 ps), down from 32 pins on base-16 with the slew residue step;
 - the project's clock window: core_clk -54.9/+55.4 ps at SS (limit 40 ps). This is the third fix tried: the tree stage's gate balance, the ECO stage's leaf splits and delays (commits ca78d2e, 27e3697) and its gate taps (commit 5c71bb9). The late side came in from +90.5 ps, but a read-port group's registers spread over four pair channels (68 ps within one group), and upper clock nets that the new route takes without their old detour move whole groups by up to 37 ps;
