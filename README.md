@@ -72,7 +72,7 @@ Closed:
 
 - the interface specification, the plan, and the review table, with finding M1 (six clause slots) and the review of the band above the macros (P1 to P9);
 - the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with three changes since, at ce04f69 (runs/rtl-size-load.rst), 277758f (runs/rtl-gate-enables.rst) and 700d7dc, the allocator (runs/rtl-allocator.rst, review findings A1 to A7);
-- the reference model and the self-checking testbench on RTL 700d7dc: all 12 runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (CI's run of commit 47c8e1f, and the bench group on commit 501efee for the old-request count after a core reset), with mutants 11, 92 and 96 surviving for the reasons in the verification notes;
+- the reference model and the self-checking testbench on RTL 700d7dc: all 12 runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (sign-off's lock, design, bench, mutants and coverage groups on commit b2a6503: 16 of 16 bench items, 3 of 3 coverage items, 2 of 2 mutant items), with mutants 11, 92 and 96 surviving for the reasons in the verification notes;
 - the protocol models with the allocator as built, including the bound on the other engine's locks while a miss waits (`make model`, 7 min 49 s);
 - setup at SS, TT and FF in the functional and shift modes on the final database with extracted parasitics (base-17), and hold as well on base-16, the first run to close both; the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
 - routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (1.85% VDD, 1.93% VSS at 70.2 mW);
