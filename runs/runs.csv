@@ -81,3 +81,4 @@ base-18,f12b2a7,place,n/a,n/a,n/a,n/a,n/a,n/a,8116.4,43.02,56768
 base-18,f12b2a7,tree,+5.8,n/a,0.0,+0.0,n/a,n/a,n/a,43.02,n/a
 reduced-18,f12b2a7,tree,-16.4,n/a,-231.5,+0.0,n/a,n/a,n/a,48.18,n/a
 reduced-18,f12b2a7,global route,-2.5,n/a,-2.5,-1.5,0,n/a,n/a,48.18,66116
+base-18,f12b2a7,global route,-8.4,n/a,-8.4,-11.8,0,n/a,n/a,43.02,66854
