@@ -28,6 +28,6 @@ The stage took 2 h 12 min. Global routing had no overflow (M2 57.4%, M3 53.3%, M
    worst slack max -8.4
    worst slack min -11.8
 
-The setup miss is the header-slot gate enable of engine 1, fed from the west clause inputs, which base-12 and base-15 had named as the block's longest input path. The hold miss is a scan link between read-port groups (``u_port0.g_port[2].port_q[100]`` SI), where the repair's insertion is taken back (runs/base-15-global-route.rst); the ECO stage's residue step puts delay cells straight in front of such endpoints. The one gcell over capacity lies at x = 182 um, y = 50 um, beside engine 1's bank 3, on read data and the refill data clock, and is left to the detailed router. The database holds 66,854 cells.
+The setup miss is the header-slot gate enable of engine 1, fed from the west clause inputs, whose setup base-12 left as an open timing risk and where base-15's repair started (runs/rtl-gate-enables.rst, runs/base-15-global-route.rst). The hold miss is a scan link between read-port groups (``u_port0.g_port[2].port_q[100]`` SI), where the repair's insertion is taken back (runs/base-15-global-route.rst); the ECO stage's residue step puts delay cells straight in front of such endpoints. The one gcell over capacity lies at x = 182 um, y = 50 um, beside engine 1's bank 3, on read data and the refill data clock, and is left to the detailed router. The database holds 66,854 cells.
 
 The detailed route started at 09:19 on eight threads.
