@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 4
 export TMPDIR ?= /tmp
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/checks.mk
 include $(wildcard protocol/model.mk)
 
