@@ -82,3 +82,5 @@ base-18,f12b2a7,tree,+5.8,n/a,0.0,+0.0,n/a,n/a,n/a,43.02,n/a
 reduced-18,f12b2a7,tree,-16.4,n/a,-231.5,+0.0,n/a,n/a,n/a,48.18,n/a
 reduced-18,f12b2a7,global route,-2.5,n/a,-2.5,-1.5,0,n/a,n/a,48.18,66116
 base-18,f12b2a7,global route,-8.4,n/a,-8.4,-11.8,0,n/a,n/a,43.02,66854
+base-18,f12b2a7,route,n/a,n/a,n/a,n/a,0,0,n/a,43.02,n/a
+base-18,f12b2a7,sign-off,+5.4,n/a,0.0,-4.4,0,0,9875.7,43.02,67467
