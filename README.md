@@ -2,35 +2,35 @@
 
 Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two SIMD engines, holds 512 vec4 constants in two copies of four banks (16 `fakeregfile_128x64` macros), locks the constant-buffer windows that each clause names in a shared lock table of 16 entries, and fetches missing windows from L2 over an AXI4 read port on an asynchronous fabric clock. Each engine takes one bundle of four reads per clock and delivers fifteen 32-bit operands six cycles later. The block is built flat in ASAP7 with OpenROAD-flow-scripts at 1.0 GHz on `core_clk` (SS, 0.63 V, 100 C, 5% OCV) and 800 MHz on `fabric_clk`.
 
-![routed layout of the base revision, run base-17](runs/base-17-routed.png)
+![routed layout of the base revision, run base-18](runs/base-18-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (16 of 16 runs with the new `test=fairness`, 8.0 reads per clock at 6 cycles). Both revisions are being laid out again from synthesis of that RTL: run base-18 (`make signoff` of commit f12b2a7) and run reduced-18 have reached the global route and the detailed route (see Closed and open); neither has been through sign-off.
+**Status: not signed off; release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (8.0 reads per clock at 6 cycles). The base revision of that RTL went through `make signoff` from an empty build as run base-18 (commit f12b2a7, runs/base-18-layout.rst): setup, slew, capacitance, IR drop, DRC, LVS and every other group passed, and sign-off failed on hold at FF alone (-4.4 ps on 4 endpoints). The ECO stage's hold margin is 10 ps from commit f3d1796, and the base is being laid out again with it as run base-19; the reduced revision of the changed RTL (reduced-18's global route, continued as reduced-19) has not yet been through sign-off.
 
-The figures in the table below are therefore of the layouts of the RTL before the change (commit 277758f): runs base-17 (runs/base-17-eco.rst) and reduced-14 (runs/reduced-14-eco.rst). Base-17's sign-off met setup at every corner and mode and failed on hold (65 endpoints at FF, down to -8.8 ps); reduced-14's met setup and hold and left data slew on 11 pins open.
+The base column of the table below gives base-18's figures; the reduced column still gives those of run reduced-14 (runs/reduced-14-eco.rst), a layout of the RTL before the allocator change (commit 277758f), which met setup and hold and left data slew on 11 pins open.
 
 ## Targets and results
 
-Base figures are from run base-17 (commit 5c71bb9, on the RTL before the allocator change; synthesis and placement of run base-14, tree and route of run base-15 at commit 2e61161, RTL of commit 277758f), read by sign-off on the ECO stage's final database (runs/base-17-eco.rst). Reduced figures are from run reduced-14 (runs/reduced-14-eco.rst).
+Base figures are from run base-18 (`make signoff NUM_CORES=8` of commit f12b2a7 from an empty build, RTL of commit 700d7dc), read by sign-off on the ECO stage's final database (runs/base-18-layout.rst). Reduced figures are from run reduced-14 (runs/reduced-14-eco.rst, RTL of commit 277758f).
 
 | target | specification | base revision | reduced revision |
 |---|---|---|---|
-| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +2.7 ps at SS, +200.4 ps at TT, +248.7 ps at FF | +0.9 ps at SS, +148.0 ps at TT, +211.5 ps at FF |
-| hold, func | met at SS, TT, FF | -6.7 ps at SS, -2.4 ps at TT, -8.8 ps at FF (7, 3 and 65 endpoints); base-16 met it (+2.9, +5.6, +0.5 ps) | +1.6 ps at SS, +5.4 ps at TT, +0.8 ps at FF |
-| scan shift (100 MHz) | met | setup +1551.3 ps, hold -6.7 ps at SS (-8.8 ps at FF, the same endpoints as in func); the scan shift simulation passes through all 16 chains | setup +1533.9 ps, hold +1.6 ps at SS (+0.8 ps at FF); the scan shift simulation passes |
-| starting utilization | 43% base, 48% reduced | 43.09% in the fixed outline | 48.27% (final layout) |
+| setup, func (core 1.0 GHz, fabric 800 MHz) | met at SS, TT, FF | +5.4 ps at SS, +151.6 ps at TT, +215.1 ps at FF | +0.9 ps at SS, +148.0 ps at TT, +211.5 ps at FF |
+| hold, func | met at SS, TT, FF | +3.7 ps at SS, +0.5 ps at TT, -4.4 ps at FF (4 endpoints) | +1.6 ps at SS, +5.4 ps at TT, +0.8 ps at FF |
+| scan shift (100 MHz) | met | setup +5107.4 ps at SS, hold as in func (-4.4 ps at FF); the scan shift simulation passes through all 16 chains | setup +1533.9 ps, hold +1.6 ps at SS (+0.8 ps at FF); the scan shift simulation passes |
+| starting utilization | 43% base, 48% reduced | 43.02% in the fixed outline | 48.27% (final layout) |
 | outline | about 2:1, at most 30,200 um2 (locked) | die 244.512 x 123.120 um, 30,104 um2; core 242.352 x 120.960 um | die 244.512 x 110.160 um (core 108.000 um high) |
-| static IR drop | at most 3% per rail | 1.85% VDD, 1.93% VSS at 70.2 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 68.9 mW |
-| SLVT share | at most 28% of cells | 10.43% of 67,513 cells | 10.58% of 65,887 cells |
+| static IR drop | at most 3% per rail | 1.81% VDD, 1.70% VSS at 70.0 mW (workload activity at TT) | 2.17% VDD, 2.23% VSS at 68.9 mW |
+| SLVT share | at most 28% of cells | 9.40% of 67,467 cells | 10.58% of 65,887 cells |
 | signal routing on M1 to M7 | clean | M2 to M7 (M1 only inside cells), no router marker, sign-off's routing check passes | M2 to M7, no router marker, sign-off's routing check passes |
-| data slew, capacitance, fanout | sign-off's limits | slew over 320 ps on one pin at SS (323.5 ps); capacitance and fanout pass | slew over 320 ps on 11 pins at SS (326.8 ps); capacitance (22.18 fF at worst against 23.04 fF) and fanout pass |
-| cells | about 50,000 | 56,794 synthesized, 67,513 placed and routed | base's netlist, 65,887 placed and routed |
+| data slew, capacitance, fanout | sign-off's limits | pass: slew 311.3 ps at worst at SS (limit 320 ps), capacitance 17.86 fF (limit 23.04 fF), fanout | slew over 320 ps on 11 pins at SS (326.8 ps); capacitance (22.18 fF at worst against 23.04 fF) and fanout pass |
+| cells | about 50,000 | 56,752 synthesized (sign-off's count), 67,467 placed and routed | base's netlist, 65,887 placed and routed |
 | SRAM macros | 16 | 16 | 16 |
-| reads per clock, conflict-free | 8 | 8.000 (workload run) | same RTL |
-| request-to-operand latency | at most 6 cycles | 6 (same run) | same RTL |
-| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -54.9/+55.4 ps at SS, fabric_clk -13.7/+19.9 ps; port registers within 29.0 ps at SS; clock-pin slew 57.4 ps at TT (limit 60 ps) | core_clk -35.2/+36.5 ps at SS, -31.4/+24.9 ps at FF, fabric_clk -12.0/+11.3 ps; port registers within 33.5 ps at SS; clock-pin slew 45.1 ps at TT |
-| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-13 against base-16; reduced-14 against base-17) |
+| reads per clock, conflict-free | 8 | 8.000 (workload run of sign-off's bench) | RTL 277758f, 8.000 on it |
+| request-to-operand latency | at most 6 cycles | 6 (same run) | RTL 277758f, 6 on it |
+| clock tree | every register within 40 ps of its clock's mean (specification); port registers within sign-off's 50 ps | core_clk -59.7/+52.6 ps at SS and -38.6/+31.8 ps at FF (project check fails), fabric_clk -14.8/+14.3 ps; port registers within 46.1 ps at SS; clock-pin slew 50.8 ps at TT (limit 60 ps) | core_clk -35.2/+36.5 ps at SS, -31.4/+24.9 ps at FF, fabric_clk -12.0/+11.3 ps; port registers within 33.5 ps at SS; clock-pin slew 45.1 ps at TT |
+| pin check against the base | north, west, east unchanged; south order and x | n/a | pass on the final layouts, 1,677 signal pins (reduced-14 against base-17) |
 | equivalence | RTL to netlist; reduced to base | pass | pass against the base's stitched netlist, and the frozen logic check passes |
-| DRC | no class beyond a stock block's | pass (33,786 markers in rules that stock blocks break too) | pass (31,144 markers in rules that stock blocks break too) |
+| DRC | no class beyond a stock block's | pass (32,522 markers in rules that stock blocks break too) | pass (31,144 markers in rules that stock blocks break too) |
 | LVS | clean | pass | pass |
 
 The README's figures were last brought up to date at the commit that changed it last; stage figures (placement, clock tree and global-route slack, clock windows, router passes) are in runs/runs.csv and the run records.
@@ -66,7 +66,7 @@ The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-
 
 ## Closed and open
 
-Layout figures below are from run base-17 (RTL before the allocator change) unless another run is named.
+Layout figures below are from run base-18 (RTL 700d7dc) unless another run is named.
 
 Closed:
 
@@ -74,26 +74,24 @@ Closed:
 - the RTL of every unit at full size, `LOCK_ENTRIES` = 16, frozen at commit 9ac6792 with three changes since, at ce04f69 (runs/rtl-size-load.rst), 277758f (runs/rtl-gate-enables.rst) and 700d7dc, the allocator (runs/rtl-allocator.rst, review findings A1 to A7);
 - the reference model and the self-checking testbench on RTL 700d7dc: all 12 runs pass, 8.0 reads per clock at 6 cycles, coverage and mutants pass (sign-off's lock, design, bench, mutants and coverage groups on commit b2a6503: 16 of 16 bench items, 3 of 3 coverage items, 2 of 2 mutant items), with mutants 11, 92 and 96 surviving for the reasons in the verification notes;
 - the protocol models with the allocator as built, including the bound on the other engine's locks while a miss waits (`make model`, 7 min 49 s);
-- setup at SS, TT and FF in the functional and shift modes on the final database with extracted parasitics (base-17), and hold as well on base-16, the first run to close both; the west inputs' hold delay cells (commit 2e61161) closed the west-edge congestion that base-13, base-14 and reduced-09 to reduced-11 ran into;
-- routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (1.85% VDD, 1.93% VSS at 70.2 mW);
+- one `make signoff` of the base revision from an empty build, in one run: base-18 took 7 h 48 min at eight threads (tree 48 min, global route 2 h 12 min, detailed route 1 h 47 min, ECO stage with its route and the views about 1 h 55 min, the project's checks and `signoff run` about 50 min);
+- setup at SS, TT and FF in the functional and shift modes on the final database with extracted parasitics (base-18, and base-16 and base-17 before the allocator change); hold at every corner on base-16;
+- data slew, capacitance and fanout (base-18: 311.3 ps at worst against 320 ps), after the ECO stage's slew residue step;
+- routing to zero markers with no antenna violation, DRC and LVS, equivalence, gate-level simulation, structure, crossings, power and IR drop (1.81% VDD, 1.70% VSS at 70.0 mW);
 - constraints by mode, with every Gray pointer and flag bounded by the shorter period; sign-off's exceptions, constrained, sdc and goals checks pass;
 - every scan port behind its own port buffer, each chain starting and ending at its domain's flops nearest its pins;
-- the four-state check, the scan shift simulation through all 16 chains, start utilization (43.09%) and SLVT share (10.43%); the floorplan check passes on base-17's final layout, with the chain links followed through the delay cells (commit b2d9289);
-- port-register skew: every port register within 29.0 ps of the mean at SS (limit 50 ps), once the ECO stage moved late clock gates up the tree and removed the one-register leaf of `u_front1.skid_q[104]` (base-17);
-- the reduced revision's setup and hold at every corner and mode, port-register skew (33.5 ps), clock window (-35.2/+36.5 ps at SS), capacitance, DRC, LVS, IR drop, equivalence to the base netlist and the pin check on the final layouts (reduced-14);
-- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes), and its route ended with no violation (reduced-12);
+- the four-state check, the scan shift simulation through all 16 chains, start utilization (43.02%), SLVT share (9.40%) and the floorplan check on base-18's final layout;
+- port-register skew: every port register within 46.1 ps of the mean at SS (limit 50 ps) on base-18;
+- the reduced revision of the RTL before the allocator change (reduced-14): setup and hold at every corner and mode, port-register skew (33.5 ps), clock window (-35.2/+36.5 ps at SS), capacitance, DRC, LVS, IR drop, equivalence to the base netlist and the pin check on the final layouts;
+- the reduced revision's outline, placement and pin check on placed layouts (run reduced-03); its CI step (`make ci-reduced`); its placement keeps the base's scan chains and chain list (run reduced-09, floorplan check passes);
 - the gate-enable equivalence proof on RTL 700d7dc against itself with every gate opened only on its exact write (2,940 points, 409 s, runs/rtl-allocator.rst);
 - the locked limits with `cells = 50000` for both revisions, and pending rows keyed on the items that fail;
 - hand-off views at SS, TT and FF with per-mode SDC and pin table (each Liberty view written with its own corner alone), and the integration notes.
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- the layout of RTL 700d7dc: base-18 and reduced-18 have not been through `make signoff`, so no figure of the current RTL's layout is signed off, and the rows of signoff/pending still give base-17's and reduced-14's figures;
-- hold on base-17: -6.7 ps at SS, -8.8 ps at FF (65 endpoints), west inputs counted from the old tree's reference register and scan links between moved read-port groups. The ECO stage reads the SDC again after its tree changes and keeps 12 ps of hold margin under moved gates (commit b9218c6), probed up to its repair only;
-- data slew: one pin at 323.5 ps at SS (limit 320 ps), down from 32 pins on base-16 with the slew residue step;
-- the project's clock window: core_clk -54.9/+55.4 ps at SS (limit 40 ps). This is the third fix tried: the tree stage's gate balance, the ECO stage's leaf splits and delays (commits ca78d2e, 27e3697) and its gate taps (commit 5c71bb9). The late side came in from +90.5 ps, but a read-port group's registers spread over four pair channels (68 ps within one group), and upper clock nets that the new route takes without their old detour move whole groups by up to 37 ps;
-- clock-pin slew 57.4 ps at TT, under sign-off's 60 ps but close, at `u_front1.skid_q[104]`, whose leaf buffer the ECO stage removed; the register still sits beside its loads far from its gate's branch;
-- one sign-off run on one database from `make signoff` from an empty build: a whole run takes about eight hours at twelve threads (base-15 to base-17: tree 21 min, global route 2 h 46 min, detailed route 2 h 8 min, ECO stage with its route 1 h 43 min to 2 h 38 min, views and checks about 1 h 30 min), longer than a working session, so base-16 and base-17 continued base-15's build by stage reuse;
-- only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
-- the reduced revision (reduced-14): data slew on 11 pins at SS, up to 326.8 ps against 320 ps, after the ECO stage's new route. Its ECO stage did not yet read the SDC a second time (commit b9218c6);
+- hold on base-18: -4.4 ps at FF on 4 endpoints (+3.7 ps at SS, +0.5 ps at TT). The ECO stage repaired them to its 3 ps margin on its estimate, and the new route of every signal net took up to 7.4 ps. The margin is 10 ps from commit f3d1796; base-19 lays the base out again with it and has not reached the ECO stage;
+- the reduced revision of RTL 700d7dc: reduced-18's placement, tree and global route (no overflow, setup -2.5 ps) continue as reduced-19 (detailed route, ECO stage, views and checks), which has not been through sign-off; until then the reduced rows of signoff/pending give reduced-14's figures, whose data slew (11 pins at SS, up to 326.8 ps) the ECO stage's 304 ps slew target addresses, not yet through a routed run;
+- the project's clock window: core_clk -59.7/+52.6 ps at SS (limit 40 ps) on base-18. The fixes tried are the tree stage's gate balance, the ECO stage's leaf splits and delays (commits ca78d2e, 27e3697) and its gate taps (commit 5c71bb9). On base-18 the taps took engine 0's read-port groups 1 and 2 one level up and they landed about 20 ps earlier than expected; the late side is engine 0's header slots, whose gates have no earlier net above them;
+- a whole sign-off run is longer than a working session, and only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
 - the record of both revisions (runs/signoff.csv), which a sign-off run with `--record` writes once everything else passes, and release 1.0.
