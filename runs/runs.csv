@@ -84,3 +84,8 @@ reduced-18,f12b2a7,global route,-2.5,n/a,-2.5,-1.5,0,n/a,n/a,48.18,66116
 base-18,f12b2a7,global route,-8.4,n/a,-8.4,-11.8,0,n/a,n/a,43.02,66854
 base-18,f12b2a7,route,n/a,n/a,n/a,n/a,0,0,n/a,43.02,n/a
 base-18,f12b2a7,sign-off,+5.4,n/a,0.0,-4.4,0,0,9875.7,43.02,67467
+base-19,f3d1796,place,n/a,n/a,n/a,n/a,n/a,n/a,8116.4,43.02,n/a
+base-19,f3d1796,tree,+5.8,n/a,0.0,+0.0,n/a,n/a,n/a,43.02,n/a
+base-19,f3d1796,global route,-8.4,n/a,-8.4,-11.8,0,n/a,n/a,43.02,n/a
+reduced-19,f3d1796,route,n/a,n/a,n/a,n/a,0,0,n/a,48.18,n/a
+reduced-19,f3d1796,sign-off,+11.4,n/a,0.0,-20.0,0,0,10032.0,48.18,69154
