@@ -15,4 +15,6 @@ Its inputs up to the route are base-18's, and so far its results are too:
    worst slack max -8.4
    worst slack min -11.8
 
-Not run in this session: the detailed route, the ECO stage with the 10 ps hold margin, the views and sign-off. The next step is ``make signoff NUM_CORES=8`` in the same build, which keeps synthesis to global route by the stage reuse.
+The detailed route (``make finish NUM_CORES=8``, started once the reduced revision's ECO route had ended) took 1 h 26 min at a peak of 28.8 GB and ended with no marker (25,002 / 3,233 / 2,100 / 47 / 1 / 1 / 0), as base-18's did.
+
+Not run in this session: the ECO stage with the 10 ps hold margin, the views and sign-off. The next step is ``make signoff NUM_CORES=8`` in the same build, which keeps synthesis to the route by the stage reuse.

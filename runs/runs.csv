@@ -89,3 +89,4 @@ base-19,f3d1796,tree,+5.8,n/a,0.0,+0.0,n/a,n/a,n/a,43.02,n/a
 base-19,f3d1796,global route,-8.4,n/a,-8.4,-11.8,0,n/a,n/a,43.02,n/a
 reduced-19,f3d1796,route,n/a,n/a,n/a,n/a,0,0,n/a,48.18,n/a
 reduced-19,f3d1796,sign-off,+11.4,n/a,0.0,-20.0,0,0,10032.0,48.18,69154
+base-19,f3d1796,route,n/a,n/a,n/a,n/a,0,0,n/a,43.02,n/a

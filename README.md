@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-18](runs/base-18-routed.png)
 
-**Status: not signed off; release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (8.0 reads per clock at 6 cycles). Both revisions of that RTL have been through `make signoff`, and neither passes. The base (run base-18, commit f12b2a7, runs/base-18-layout.rst) failed on hold at FF alone (-4.4 ps on 4 endpoints). The reduced revision (run reduced-19, commit f3d1796, runs/reduced-19-signoff.rst) met setup and data slew and failed on hold (-20.0 ps at FF), port-register skew (63.5 ps at SS) and clock-pin slew (132.4 ps at TT), all at the west edge, where the ECO stage split clock leaves whose lateness lies in their parent net. The ECO stage's hold margin is 10 ps from commit f3d1796; the base is being laid out again with it as run base-19, which has reached the detailed route.
+**Status: not signed off; release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (8.0 reads per clock at 6 cycles). Both revisions of that RTL have been through `make signoff`, and neither passes. The base (run base-18, commit f12b2a7, runs/base-18-layout.rst) failed on hold at FF alone (-4.4 ps on 4 endpoints). The reduced revision (run reduced-19, commit f3d1796, runs/reduced-19-signoff.rst) met setup and data slew and failed on hold (-20.0 ps at FF), port-register skew (63.5 ps at SS) and clock-pin slew (132.4 ps at TT), all at the west edge, where the ECO stage split clock leaves whose lateness lies in their parent net. The ECO stage's hold margin is 10 ps from commit f3d1796; the base is being laid out again with it as run base-19, which has been routed to no marker.
 
 The table below gives the figures of those two runs.
 
@@ -90,7 +90,7 @@ Closed:
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- hold on base-18: -4.4 ps at FF on 4 endpoints (+3.7 ps at SS, +0.5 ps at TT). The ECO stage repaired them to its 3 ps margin on its estimate, and the new route of every signal net took up to 7.4 ps. The margin is 10 ps from commit f3d1796; base-19 lays the base out again with it (placement to global route as base-18's; its detailed route was running when these figures were written) and has not reached the ECO stage;
+- hold on base-18: -4.4 ps at FF on 4 endpoints (+3.7 ps at SS, +0.5 ps at TT). The ECO stage repaired them to its 3 ps margin on its estimate, and the new route of every signal net took up to 7.4 ps. The margin is 10 ps from commit f3d1796; base-19 lays the base out again with it (placement to detailed route as base-18's, the route with no marker) and has not reached the ECO stage;
 - the reduced revision (reduced-19): hold -20.0 ps at FF (22 endpoints) and -10.8 ps at TT, port-register skew 63.5 ps at SS and clock-pin slew 132.4 ps at TT, all at the west edge. The tree hangs engine 0's west-edge register leaves on one parent net 50 um from its driver, and the ECO stage's window rule split those leaves, which loaded that parent further; a leaf split mends a slow leaf wire, not lateness above the leaf. The pin check of reduced-19 waits for base-19's final layout;
 - the project's clock window: core_clk -59.7/+52.6 ps at SS (limit 40 ps) on base-18. The fixes tried are the tree stage's gate balance, the ECO stage's leaf splits and delays (commits ca78d2e, 27e3697) and its gate taps (commit 5c71bb9). On base-18 the taps took engine 0's read-port groups 1 and 2 one level up and they landed about 20 ps earlier than expected; the late side is engine 0's header slots, whose gates have no earlier net above them;
 - a whole sign-off run is longer than a working session, and only one detailed route fits in the machine's 47 GB at a time (27 to 33 GB each);
