@@ -117,7 +117,13 @@ foreach entry $slow_leaves {
 # run base-12 the latest registers (+41.5 ps) hung on leaves of eight and
 # nine sinks that took 47 ps from their parent. A leaf with a register
 # more than 35 ps before the mean gets a copy of its buffer in front of it,
-# unless that would push its latest register past the limit.
+# unless that would push its latest register past the limit. A late leaf
+# of several registers whose buffer's input is itself too late to leave
+# room for a leaf stage is not split: the split shortens only the leaf's
+# own wire, and its new buffers load the parent net, which is the cause.
+# On run reduced-19 seven such leaves at the west edge were split onto a
+# parent 50 um from its driver, and hold failed there by 20 ps at the fast
+# corner.
 proc clock_pin_arrivals {clock} {
     set arrivals [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -176,6 +182,31 @@ proc subtree_registers {net} {
 
 proc pin_arrival {name} {
     return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Latest arrival at the input of the buffer that drives a leaf net
+proc leaf_input_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return ""
+}
+
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
 }
 
 set gate_enable_margin_ps 50.0
@@ -273,9 +304,17 @@ foreach clock {core_clk fabric_clk} {
     }
     set late 0
     set early 0
+    set above 0
     dict for {net high} $leaf_high {
         set low [dict get $leaf_low $net]
         if {$high > $mean + $window_limit} {
+            set input [leaf_input_arrival $net]
+            if {[llength [leaf_sinks $net]] > 1 && $input ne "" && $input + $leaf_delay_ps > $mean + $window_limit} {
+                utl::info FLW 919 [format "eco: clock leaf %s kept, a register %+.1f ps from the mean and its buffer's input %+.1f ps" \
+                                       [$net getName] [expr {$high - $mean}] [expr {$input - $mean}]]
+                incr above
+                continue
+            }
             lappend late_leaves [list $net [expr {$high - $mean}]]
             incr late
         } elseif {$low < $mean - $window_limit && $high + $leaf_delay_ps < $mean + $window_limit} {
@@ -285,6 +324,7 @@ foreach clock {core_clk fabric_clk} {
     }
     utl::info FLW 943 [format "eco: %s mean %.1f ps at the slow corner, %d leaves late and %d early beyond %.0f ps" \
                            $clock $mean $late $early $window_limit]
+    utl::info FLW 920 [format "eco: %s has %d late leaves whose buffer's input is late as well, kept" $clock $above]
 }
 set split_leaves $slow_leaves
 foreach entry $late_leaves {
@@ -361,15 +401,6 @@ utl::info FLW 961 [format "eco: worst setup %.1f ps, hold %.1f ps once the estim
 # the register joins the parent net, one stage earlier. On base-15 a skid
 # register that the placer put 93 um from its gate's branch hung on such a
 # leaf, +99.7 ps from the mean on the extraction.
-proc leaf_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
-}
 
 set leaf_buffers 0
 set bypassed 0
