@@ -184,6 +184,20 @@ proc pin_arrival {name} {
     return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# Net at the input of the buffer that drives a leaf net
+proc leaf_parent_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
 # Latest arrival at the input of the buffer that drives a leaf net
 proc leaf_input_arrival {net} {
     set driver [$net getFirstOutput]
@@ -277,6 +291,7 @@ foreach inst [$block getInsts] {
                            [$inst getName] [[$buffer_input getNet] getName] $low $high [expr {$low - $shift}] [expr {$high - $shift}] $enable_slack]
 }
 set late_leaves {}
+set held_leaves {}
 set early_leaves {}
 foreach clock {core_clk fabric_clk} {
     set arrivals [clock_pin_arrivals $clock]
@@ -312,6 +327,7 @@ foreach clock {core_clk fabric_clk} {
             if {[llength [leaf_sinks $net]] > 1 && $input ne "" && $input + $leaf_delay_ps > $mean + $window_limit} {
                 utl::info FLW 919 [format "eco: clock leaf %s kept, a register %+.1f ps from the mean and its buffer's input %+.1f ps" \
                                        [$net getName] [expr {$high - $mean}] [expr {$input - $mean}]]
+                lappend held_leaves [list $net [expr {$high - $mean}]]
                 incr above
                 continue
             }
@@ -326,9 +342,88 @@ foreach clock {core_clk fabric_clk} {
                            $clock $mean $late $early $window_limit]
     utl::info FLW 920 [format "eco: %s has %d late leaves whose buffer's input is late as well, kept" $clock $above]
 }
+
+# BRANCH BUFFERS
+# A late leaf whose buffer's input slews slowly is late because of its
+# parent net, not its own wire. On run reduced-19 the tree builder had left
+# the branch buffers clkbuf_4_4 and clkbuf_4_5 of the ungated registers at
+# x = 63 and 72 um, by their own parent, while all their leaf buffers stood
+# at the west edge, x = 9 to 20 um: their nets ran 154 and 209 um to eight
+# leaf buffers each, whose inputs slewed at up to 162 and 273 ps at the slow
+# corner, and their registers were 47 and up to 91 ps after the mean. The
+# split of such leaves added loads to the far end of that net. Such a
+# branch buffer is moved to the centre of its loads, so that its parent
+# net, with one load there, crosses the distance; the leaves stay as they
+# are. The branch's registers are timed on estimated clock nets until the
+# route and keep the wider hold margin of moved gates below.
+set branch_slew_limit 100.0
+set branch_distance_limit 25.0
+set branch_parents [dict create]
+foreach entry [concat $late_leaves $held_leaves] {
+    lassign $entry net offset
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    foreach iterm [$leaf_buffer getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slew [leaf_pin_slew $iterm]
+        set parent [$iterm getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$slew > $branch_slew_limit && $parent_driver ne "NULL" && [leaf_is_repeater [$parent_driver getInst]]} {
+            dict lappend branch_parents $parent [list $net $slew]
+        }
+    }
+}
+set branch_moves {}
+set moved_parents [dict create]
+dict for {parent leaves} $branch_parents {
+    set branch_buffer [[$parent getFirstOutput] getInst]
+    set x_sum 0.0
+    set y_sum 0.0
+    set count 0
+    set dummies {}
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {[leaf_is_repeater $inst] && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+            lappend dummies $inst
+            continue
+        }
+        lassign [leaf_inst_centre $inst] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr count
+    }
+    if {!$count} {
+        continue
+    }
+    set x [expr {round($x_sum / $count)}]
+    set y [expr {round($y_sum / $count)}]
+    lassign [leaf_inst_centre $branch_buffer] buffer_x buffer_y
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    set worst [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    if {$distance <= $branch_distance_limit} {
+        utl::info FLW 927 [format "eco: branch buffer %s kept, %d late leaves slew to %.1f ps, its loads' centre %.1f um away" \
+                               [$branch_buffer getName] [llength $leaves] $worst $distance]
+        continue
+    }
+    lappend branch_moves [list $branch_buffer $x $y $dummies]
+    dict set moved_parents $parent 1
+    utl::info FLW 928 [format "eco: branch buffer %s to be moved %.1f um to the centre of its %d loads, %d late leaves slew to %.1f ps" \
+                           [$branch_buffer getName] $distance $count [llength $leaves] $worst]
+}
+
 set split_leaves $slow_leaves
 foreach entry $late_leaves {
     lassign $entry net offset
+    set parent [leaf_parent_net $net]
+    if {$parent ne "" && [dict exists $moved_parents $parent]} {
+        utl::info FLW 929 [format "eco: clock leaf %s has a register %+.1f ps from the mean, left to its moved branch" [$net getName] $offset]
+        continue
+    }
     utl::info FLW 945 [format "eco: clock leaf %s has a register %+.1f ps from the mean" [$net getName] $offset]
     if {[lsearch -exact -index 0 $split_leaves $net] < 0} {
         lappend split_leaves $entry
@@ -338,7 +433,7 @@ foreach entry $late_leaves {
 # An input that already meets every limit is kept as it is. The repair's
 # margins would otherwise resize cells on paths that pass, and the whole
 # core would be routed again for nothing.
-set input_clean [expr {[llength $split_leaves] == 0 && [llength $early_leaves] == 0
+set input_clean [expr {[llength $split_leaves] == 0 && [llength $early_leaves] == 0 && [llength $branch_moves] == 0
                        && [sta::max_slew_violation_count] == 0
                        && [sta::max_capacitance_violation_count] == 0
                        && [sta::max_fanout_violation_count] == 0}]
@@ -472,6 +567,30 @@ foreach tap $gate_taps {
     }
 }
 utl::info FLW 916 "eco: [llength $gate_taps] clock gates taken one level up, $removed_buffers buffers left without load removed"
+
+# Branch moves
+# Dummy loads that the tree builder put by the branch buffer go with it.
+set branch_registers [dict create]
+foreach move $branch_moves {
+    lassign $move branch_buffer x y dummies
+    set master [$branch_buffer getMaster]
+    foreach inst [list $branch_buffer {*}$dummies] {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    set output_net [[$branch_buffer getFirstOutput] getNet]
+    lappend leaf_nets $output_net
+    foreach iterm [$branch_buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend leaf_nets [$iterm getNet]
+        }
+    }
+    foreach register [subtree_registers $output_net] {
+        dict set branch_registers [$register getName] 1
+    }
+    utl::info FLW 930 [format "eco: branch buffer %s moved to %.1f, %.1f um with %d dummy loads" [$branch_buffer getName] \
+                           [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $dummies]]
+}
 
 # Early leaves
 foreach entry $early_leaves {
@@ -669,8 +788,9 @@ hold_residue $hold_margin
 # 11.8 ps of hold from the estimate to sign-off, so their endpoints keep a
 # wider margin.
 set moved_clock_hold_margin 12.0
-if {[dict size $tapped_registers]} {
-    hold_residue $moved_clock_hold_margin $tapped_registers
+set moved_registers [dict merge $tapped_registers $branch_registers]
+if {[dict size $moved_registers]} {
+    hold_residue $moved_clock_hold_margin $moved_registers
 }
 
 # Slew residue
