@@ -200,6 +200,8 @@ Nets that join two pair channels cross the macro row, whose keep-out blocks the 
 
 The ECO stage therefore balances the gated subtrees again on the extraction, before its leaf splits count. A clock gate whose latest register lies more than 35 ps after the mean takes its clock from the input net of the buffer that drives it, one level up the tree, if that brings its registers' worst offset from the mean down and its enable and scan-enable setup slack stays at least 50 ps after the shift. A buffer left without load is removed. A late leaf with only one register cannot be split, so its buffer is removed and the register joins the parent net. On base-15's extraction the first rule moved 16 gates (all eight read-port gates, the crossbar and select gates of engine 0's port, and six slot-map gates), and the second freed three skid registers of engine 1, the worst at +98.7 ps. The changed clock nets are estimated, not extracted, until the new route, so the stage's own window after the change (-56.7/+40.7 ps on the estimate) is not the routed figure. Routed (base-17), the window was -54.9/+55.4 ps at SS: the late side came in, the spread inside single read-port groups stayed, and two groups landed 18 ps earlier than expected because their new parent net lost a detour in the new route. The moves also shift the mean that the port budgets count from, so the stage reads the SDC again before its repair, and it keeps 12 ps of hold margin at the endpoints under a moved gate, which is what a scan link between two moved groups lost from the estimate to the extraction on base-17.
 
+A late leaf whose buffer's input slews slowly owes its lateness to the net above it, and splitting it only loads that net further. On reduced-19's route the tree had left four branch buffers of the ungated registers 51 to 64 um from the centre of their loads: two stood by their parent at x = 63 and 72 um while all their leaf buffers sat at the west edge, so their nets reached seven and eight leaf buffers at up to 162 and 273 ps of slew at SS, and those registers came 47 to 91 ps after the mean. Where a late leaf's input slews at more than 100 ps at SS and the buffer that drives it stands more than 25 um from the centre of its loads, the ECO stage moves that buffer, with any dummy load of the tree beside it, to that centre, so that its parent net crosses the distance with one load at its end; its leaves are not split, and its registers keep the 12 ps hold margin of moved gates. A late leaf of several registers whose buffer's input itself arrives less than 15 ps (a leaf stage) before the 35 ps limit is not split either.
+
 Resets
 ------
 

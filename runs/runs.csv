@@ -90,3 +90,5 @@ base-19,f3d1796,global route,-8.4,n/a,-8.4,-11.8,0,n/a,n/a,43.02,n/a
 reduced-19,f3d1796,route,n/a,n/a,n/a,n/a,0,0,n/a,48.18,n/a
 reduced-19,f3d1796,sign-off,+11.4,n/a,0.0,-20.0,0,0,10032.0,48.18,69154
 base-19,f3d1796,route,n/a,n/a,n/a,n/a,0,0,n/a,43.02,n/a
+base-20,a920e63,sign-off,+1.1,n/a,0.0,+2.8,0,0,10107.6,43.02,69739
+reduced-20,6f990b5,sign-off,+10.5,n/a,0.0,-19.0,0,0,10028.2,48.18,69135
