@@ -3,7 +3,7 @@ Lompoc-KC integration notes
 
 Lompoc-KC is a flat ASAP7 hard block with two clocks, two resets, full scan and one supply pair. The sequencer ports lie on the west edge, the operand outputs on the north edge and the AXI4 read port on the south edge. The east edge has no pins. The block comes in two revisions of one netlist. The reduced revision is the base revision with a strip taken off its south part. These notes give what the top level needs to place, connect, time and test the block. The behaviour at the ports is given in the interface specification (Lompoc-KC interface).
 
-Unless another run is named, a figure comes from run base-16, the last sign-off of the base revision that met setup and hold at every corner in both modes (RTL of commit 277758f, the second of two changes made after the freeze, with the macro rows 13 steps below the north edge). Data slew on 32 pins, two port registers and the project's clock window did not pass, so the block is not signed off (Base revision: ECO stage and sign-off on base-15's route). The later run base-17 closed the port registers and all but one slew pin, and missed hold by up to 8.8 ps (Run base-17: ECO stage with gate taps), so these notes stay on base-16. Figures marked base-07 come from the first routed base revision and have not been taken again. The reduced revision's latest layout is that of run reduced-14, whose ECO stage moved seven clock gates and whose pin check passes against base-17; its sign-off figures are in its run record. The RTL has changed once more since then (commit 700d7dc, the lock table's allocator), which moves no port, pin or clock. Both revisions are being laid out again from it (runs base-18 and reduced-18), and these notes will take their figures once that layout is signed off.
+Unless another run is named, a figure comes from run base-16, the last sign-off of the base revision that met setup and hold at every corner in both modes (RTL of commit 277758f, the second of two changes made after the freeze, with the macro rows 13 steps below the north edge). Data slew on 32 pins, two port registers and the project's clock window did not pass, so the block is not signed off (Base revision: ECO stage and sign-off on base-15's route). The later run base-17 closed the port registers and all but one slew pin, and missed hold by up to 8.8 ps (Run base-17: ECO stage with gate taps), so these notes stay on base-16. Figures marked base-07 come from the first routed base revision and have not been taken again. The reduced revision's latest layout is that of run reduced-14, whose ECO stage moved seven clock gates and whose pin check passes against base-17; its sign-off figures are in its run record. The RTL has changed once more since then (commit 700d7dc, the lock table's allocator), which moves no port, pin or clock. Both revisions have been laid out again from it. The base revision is signed off on run base-20 (Base revision with the 10 ps ECO hold margin: ECO stage and sign-off), whose figures these notes have not yet taken; the reduced revision's run reduced-20 is not signed off (Reduced revision with branch-buffer moves: ECO stage and sign-off). The hand-off views in ``out`` are those of the last ``make views`` of each revision.
 
 Hand-off views
 --------------
