@@ -58,7 +58,7 @@ proc leaf_inst_centre {inst} {
 
 # RUNS
 # Sinks are cut along the long side of the net into runs of equal count.
-proc leaf_runs {sinks span_limit dbu} {
+proc leaf_span_runs {sinks span_limit dbu} {
     set xs {}
     set ys {}
     foreach sink $sinks {
@@ -90,6 +90,83 @@ proc leaf_runs {sinks span_limit dbu} {
             lappend run [lindex $entry 0]
         }
         lappend runs $run
+    }
+    return $runs
+}
+
+# A run whose sinks lie on both sides of a macro is routed round it, and
+# its copy of the leaf buffer at the run's centre leaves the far sinks
+# behind the macro. On run reduced-20 such a run of engine 0's slot map
+# took 95.6 um of wire for 27.7 um of half-perimeter, and its clock pins
+# slewed at 83 ps. Sinks are therefore grouped first, two sinks falling in
+# one group when the box between their centres meets no macro, and each
+# group is cut into runs of its own.
+proc leaf_macro_boxes {} {
+    if {![info exists ::leaf_macro_boxes]} {
+        set ::leaf_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::leaf_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $::leaf_macro_boxes
+}
+
+proc leaf_path_meets_macro {x1 y1 x2 y2} {
+    set low_x [expr {min($x1, $x2)}]
+    set high_x [expr {max($x1, $x2)}]
+    set low_y [expr {min($y1, $y2)}]
+    set high_y [expr {max($y1, $y2)}]
+    foreach box [leaf_macro_boxes] {
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        if {$low_x < $box_x2 && $high_x > $box_x1 && $low_y < $box_y2 && $high_y > $box_y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc leaf_groups {sinks} {
+    set count [llength $sinks]
+    set centres [lmap sink $sinks {leaf_inst_centre [$sink getInst]}]
+    for {set index 0} {$index < $count} {incr index} {
+        set root($index) $index
+    }
+    for {set first 0} {$first < $count} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            if {[leaf_path_meets_macro {*}[lindex $centres $first] {*}[lindex $centres $second]]} {
+                continue
+            }
+            set a $first
+            while {$root($a) != $a} {
+                set a $root($a)
+            }
+            set b $second
+            while {$root($b) != $b} {
+                set b $root($b)
+            }
+            if {$a != $b} {
+                set root([expr {max($a, $b)}]) [expr {min($a, $b)}]
+            }
+        }
+    }
+    set groups [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+        set top $index
+        while {$root($top) != $top} {
+            set top $root($top)
+        }
+        dict lappend groups $top [lindex $sinks $index]
+    }
+    return [dict values $groups]
+}
+
+proc leaf_runs {sinks span_limit dbu} {
+    set runs {}
+    foreach group [leaf_groups $sinks] {
+        lappend runs {*}[leaf_span_runs $group $span_limit $dbu]
     }
     return $runs
 }
