@@ -6,6 +6,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/hold.mk
 include flow/checks.mk
 include $(wildcard protocol/model.mk)
 
@@ -38,7 +39,7 @@ ci: lint four-state function ci-flow ci-reduced
 # database and the hand-off views of its result, then sign-off and the
 # project's own checks on that final layout. Every check runs, and any
 # failure fails the target.
-FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(ECO_VARIANT)
+FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(HOLD_VARIANT)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = four-state scan-shift check-start check-slvt check-floorplan check-clocks signoff-run \
 	$(if $(filter reduced,$(REVISION)),pin-check)
@@ -48,7 +49,8 @@ signoff:
 	$(MAKE) place
 	$(MAKE) finish scan-netlist
 	$(MAKE) eco-final
-	$(MAKE) views FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) hold-final
+	$(MAKE) views FLOW_VARIANT=$(HOLD_VARIANT)
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_BUILD)/out/$(FLOW_NICKNAME).spef
 
 signoff-run:

@@ -36,9 +36,9 @@ check-floorplan: $(FLOW_SETTINGS)
 		$(OPENROAD) scripts/floorplan_check.tcl
 
 # The reduced revision's pins against the base's, on the final layouts
-# after the ECO stage unless named.
-PIN_BASE_ODB ?= $(CURDIR)/build/base/results/asap7/lompoc_kc/$(ECO_VARIANT)/6_final.odb
-PIN_REDUCED_ODB ?= $(CURDIR)/build/reduced/results/asap7/lompoc_kc_reduced/$(ECO_VARIANT)/6_final.odb
+# after the routed hold pass unless named.
+PIN_BASE_ODB ?= $(CURDIR)/build/base/results/asap7/lompoc_kc/$(HOLD_VARIANT)/6_final.odb
+PIN_REDUCED_ODB ?= $(CURDIR)/build/reduced/results/asap7/lompoc_kc_reduced/$(HOLD_VARIANT)/6_final.odb
 
 pin-check:
 	BASE_ODB=$(PIN_BASE_ODB) REDUCED_ODB=$(PIN_REDUCED_ODB) $(OPENROAD) scripts/pin_check.tcl
