@@ -180,6 +180,8 @@ In run base-07 the window was -68/+82 ps at the slow corner before repair. Most 
 
 Clock-pin slew is limited at sign-off to 60 ps at the typical corner, and routed clock wires read about 30% slower than their placement estimate (base-07: 93.5 ps estimated, 120.9 ps extracted at SS). The tree builder cuts the tree behind a gate into leaves by sink count alone and never clusters nets of 200 sinks or fewer, so the 44 descriptor registers behind one gate, spread over 107 um, got leaves 72 um long with 79 ps of slew. After the macro taps, every leaf net whose clock pins exceed 40 ps at either corner is cut along its long side into runs of about 25 um, each driven by a copy of the leaf buffer from the same parent net, so the path depth is unchanged. On base-08a's tree this took the worst clock-pin slew from 79.4 to 40.0 ps at SS with 87 buffers, and the window stayed at -38.6/+36.7 ps. Once routed (run base-10), 1,401 of the 1,449 leaves read within 10% of that estimate and 1,441 within 50%. The worst six, read-port leaves in the band above the macros, were routed around its congestion (one spans 29 um of registers and got 92 um of wire) and read 58 to 76 ps at SS, up to 2.7 times the estimate. The ECO stage therefore splits every leaf whose clock pins exceed 55 ps at SS on the extracted parasitics again, into runs of 12 um. At 0.88 times the SS slew, which is what the worst leaf showed at TT, 55 ps leaves about 12 ps under the 60 ps limit for the new nets' routes (run base-10e). The split leaves and their parent nets are then estimated again before the ECO's timing repair, because the timer would otherwise keep their extracted wires. On run base-12 a split leaf's parent kept a routed detour of 24.6 fF, the repair saw that launch clock 21 ps late, and a scan link missed hold by 10.5 ps once the net was routed again.
 
+Both splits cut a run only among sinks that can be wired without crossing a macro. Two sinks fall in one group when the box between their centres meets no macro, and each group is cut into runs of its own, so a leaf that does not straddle a macro is cut as before. Without the groups a run could hold registers on both sides of a macro, and its copy of the leaf buffer at the run's centre left the far ones behind it. On reduced-20 one split leaf of engine 0's slot map got 95.6 um of wire for 27.7 um of half-perimeter, and its clock pins slewed at 83.0 ps at TT.
+
 Last, every register clock gate whose group lies more than 25 ps from the mean of all registers is moved: a late gate to the tree net above it whose arrival brings its group nearest the mean, an early gate behind delay buffers of about 22 ps each, for up to four rounds. The gates of the macros are left where their taps put them. The move is judged from the driver's arrival and the wire, without the load that the gate adds, which also slows every gate below the net it joins. Each round is therefore checked on the next one's arrivals: a round that leaves the worst gate later than before is undone whole, and the later rounds move at most one gate onto a net, while a single moved gate that came no nearer the mean goes back and stays. On base-09's tree this moved 31 of the 162 gates, added 9 delay buffers, and took the window at the slow corner from -41.6/+53.1 ps to -32.8/+24.1 ps (port registers within 31.7 ps of the mean), at a cost of 20 ps of setup before repair. In the reduced revision (run reduced-04) a round that piled thirteen gates onto one delay net was undone, and the window at the slow corner is still -28.3/+52.6 ps on the placement estimate.
 
 Before the rounds, a register that the tree builder hung on a branch net beside that branch's leaf buffers is moved to the nearest of those leaf buffers, which puts it at the depth of its siblings. In base-09's tree this was one response FIFO register of ``fabric_clk``, 40.3 ps before the mean, and the fabric window went from -40.3/+11.8 ps to -10.1/+11.1 ps at the slow corner.
@@ -195,6 +197,8 @@ The macros' inputs need 50 ps of hold (55 ps with the 10% derate on their typica
 This takes the same time from stage 3 (address to the macro) and gives it to stage 4 (macro data to the read-port registers); at global route in run base-05 the macro inputs kept 161 ps of setup slack and the paths from the macros 651 ps, while hold at the macro write-data inputs was still 20 ps short at FF. The clock gates of the registers see the same effect by construction: their clock pins are reached before the buffers under them, so their enables must arrive that much earlier than a register's data.
 
 The west inputs need hold delay at the fast corner even where their capture registers sit at the mean. The budget counts an input's minimum delay from the reference register's early clock, while the capture register's clock is read late, and the timer takes no common path out between the two. At FF that costs about 21 ps (the 10% between early and late on a 215 ps tree), and with the 8 ps uncertainty and 6.5 ps of register hold it outweighs the 14 ps of port buffer and wire. The skid, bundle and header-slot registers also lie up to 12 ps after the mean at SS, so on base-14's tree 345 of the 354 west inputs missed hold by up to 63 ps at FF before repair. With BUFx2, the only buffer that the platform allows, the repair put 1,245 of its 2,292 buffers within 15 um of the west pins, and those gcells overflowed after the global-route repair (runs base-13 and reduced-11). The hold repair may therefore use the platform's LVT delay cells, which stay barred for every other step. It takes HB4xp67, about 30 ps at FF for 1.4 times the area of a BUFx2, and on the same tree it added 1,411 cells, 551 of them within 15 um of the pins, at the same worst setup of +2.0 ps. The resizer gives up on a few endpoints in each call (base-15: one scan link at -24.0 ps after the global-route stage), so the ECO stage puts HB4xp67 cells in front of every endpoint that is still short of its hold margin, as long as its setup slack is at least 100 ps.
+
+The ECO stage still repairs on estimates of the nets that it changes, and its full route can differ from them. On reduced-20 the parent net of a split leaf came out about 30 ps slower than its estimate, and a scan link under it missed hold by 19.0 ps at SS. A last pass therefore reads the ECO stage's routed database with its own extraction at SS, TT and FF, and puts HB4xp67 cells in front of every endpoint with less than 3 ps of hold, by the same rule. Before that it takes the registers on port paths, which sign-off holds within 50 ps of the mean. On reduced-20 engine 0's operand valid register lay 54.7 ps from it at SS. On the tree of run reduced-21 it hangs on the northernmost leaf of ``clkbuf_4_5__f_core_clk_regs``, one of the branch buffers that the ECO stage moved on reduced-20, 41 um from the buffer's new place, so its clock was timed on estimated nets until the route. A port register more than 45 ps from the mean at SS gets the next size of clock buffer on its leaf or on the branch above, stronger for a late register and weaker for an early one, where that brings the worst port register nearer the mean and leaves setup at 5 ps or more. A resized buffer keeps its nets, so the timer reads the change on the extracted wires, and only the routes at its pins are made again. Only the new cells are placed, and only their nets and the endpoints' driver nets are routed again, so every other net keeps the wires that were extracted. The 3 ps cover the routes of those short nets. A database that meets the margin passes through unchanged. The gap between this extraction and sign-off's has not yet been measured on a run of the pass.
 
 Nets that join two pair channels cross the macro row, whose keep-out blocks the lower layers, and the router takes many of them round the macros. The placement estimate follows the Steiner tree straight across, so such a net can be two to three and a half times longer once routed (base-16). For a signal this shows as slew at the far loads: on base-16 one read-port select buffer drove 30 loads in the next channel at up to 484 ps. The ECO stage therefore puts the loads that are still over the slew limit after its upsizing behind a BUFx4 of their own, at their centre, or halfway to the driver where there is one load. For the clock it shows as late read-port registers, whose subtrees join four channels: on base-16 their upper nets carried up to 3.6 times the wire of the estimate, and the register arrivals on the extraction correlate with the estimate's at only r = 0.24 for ``core_clk``. The delay lies above the leaves, so the ECO stage's leaf splits cannot remove it.
 

@@ -1,12 +1,15 @@
 # ROUTED HOLD
-# A hold pass on the ECO stage's final database, timed on that database's
+# A last pass on the ECO stage's final database, timed on that database's
 # own extraction, in a variant of its own. The ECO stage repairs on
 # estimates of the nets that it changes, and its full route can bring back
 # a longer wire than the estimate: on run reduced-20 a split leaf's parent
-# net came out about 30 ps slower and a scan link missed hold by 19 ps at
-# SS. The pass loads the typical corner as well, since sign-off times it.
-# Its delay cells sit beside their endpoints on short new nets, so its
-# margin covers little more than their routes.
+# net came out about 30 ps slower, a scan link missed hold by 19 ps at SS,
+# and a port register under a moved branch lay 54.7 ps from the mean. The
+# pass resizes clock buffers above port registers beyond 45 ps and puts
+# delay cells in front of endpoints below the hold margin. It loads the
+# typical corner as well, since sign-off times it. Its delay cells sit
+# beside their endpoints on short new nets, so the margin covers little
+# more than their routes.
 HOLD_VARIANT ?= hold
 ROUTED_HOLD_MARGIN_PS ?= 3
 HOLD_INPUT = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(ECO_VARIANT)/
@@ -16,7 +19,7 @@ HOLD_VIEWS = 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds 6_final.
 
 # STAGE REUSE
 STAGE_GROUPS += hold
-STAGE_FILES_hold = flow/hold.mk flow/routed_hold.tcl flow/fastroute.tcl flow/global_connect.tcl \
+STAGE_FILES_hold = flow/hold.mk flow/routed_hold.tcl flow/clock_leaf.tcl flow/fastroute.tcl flow/global_connect.tcl \
 	flow/parasitics.tcl flow/layer_rc.tcl
 STAGE_OUTPUTS_hold = $(HOLD_DIRS)
 ECO_DIRS += $(HOLD_DIRS)

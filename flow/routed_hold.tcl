@@ -1,5 +1,5 @@
 foreach name {HOLD_INPUT_ODB HOLD_INPUT_SPEF HOLD_MARGIN_PS HOLD_KEPT_FILE PROJECT_SDC CORNERS FILL_CELLS DONT_USE_CELLS
-              RESULTS_DIR REPORTS_DIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL
+              RESULTS_DIR REPORTS_DIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL CTS_BUF_LIST
               DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "routed_hold: $name is not set"
@@ -36,6 +36,186 @@ proc report_hold {stage} {
 }
 report_hold extracted
 
+# ROUTES
+# The incremental global route is opened before the first edit, so that
+# its guides follow every change.
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+if {![grt::have_routes]} {
+    error "routed_hold: $::env(HOLD_INPUT_ODB) holds no route guides"
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
+set changed_nets [dict create]
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 50 ps of its clock's
+# mean arrival at each corner. On reduced-20 engine 0's operand valid
+# register missed by 4.7 ps at SS. It hangs on the far leaf of a branch
+# that the ECO stage had moved to the centre of its loads, whose nets were
+# timed on estimates until the route. A port register more than
+# 45 ps from its clock's mean at SS gets the next stronger clock buffer on
+# its leaf, or on the branch above, if it is late, and the next weaker one
+# if it is early, as long as that brings the worst port register nearer
+# the mean and costs no setup below 5 ps. A buffer swapped for another
+# size keeps its nets, so the timer still reads them as extracted, and
+# only the routes at its pins change.
+source $::env(FLOW_DIR)/clock_leaf.tcl
+set port_limit_ps 45.0
+set port_setup_floor_ps 5.0
+
+set outside_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk fabric_clk scan_en test_mode}} {
+        lappend outside_inputs $port
+    }
+}
+set port_registers [dict create]
+foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
+                  [get_fanout -from $outside_inputs -endpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+        dict set port_registers [$inst getName] $clock_iterm
+    }
+}
+
+proc clock_means {} {
+    set sums [dict create]
+    foreach clock {core_clk fabric_clk} {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        dict set sums $clock [expr {$count ? $sum / $count : 0.0}]
+    }
+    return $sums
+}
+
+# Offset of each port register from its clock's mean
+proc port_offsets {port_registers} {
+    set means [clock_means]
+    set offsets [dict create]
+    dict for {name iterm} $port_registers {
+        set pin [get_pins "$name/CLK"]
+        set clock [lindex [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]] 0]
+        if {[dict exists $means $clock]} {
+            dict set offsets $name [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+        }
+    }
+    return $offsets
+}
+
+# Worst offset, its register and the count beyond the limit
+proc port_worst {offsets limit} {
+    set worst 0.0
+    set name ""
+    set over 0
+    dict for {register offset} $offsets {
+        if {abs($offset) > $worst} {
+            set worst [expr {abs($offset)}]
+            set name $register
+        }
+        if {abs($offset) > $limit} {
+            incr over
+        }
+    }
+    return [list $worst $name $over]
+}
+
+set buffer_sizes $::env(CTS_BUF_LIST)
+set resized 0
+set offsets [port_offsets $port_registers]
+lassign [port_worst $offsets $port_limit_ps] worst_before name over_before
+utl::info FLW 993 [format "routed hold: %d port registers, worst %.1f ps from the mean at SS (%s), %d beyond %.0f ps" \
+                       [dict size $offsets] $worst_before $name $over_before $port_limit_ps]
+set given_up [dict create]
+for {set round 1} {$round <= 20} {incr round} {
+    set name ""
+    set size 0.0
+    dict for {register offset} $offsets {
+        if {abs($offset) > $port_limit_ps && abs($offset) > $size && ![dict exists $given_up $register]} {
+            set name $register
+            set size [expr {abs($offset)}]
+        }
+    }
+    if {$name eq ""} {
+        break
+    }
+    set offset [dict get $offsets $name]
+    set step [expr {$offset > 0 ? 1 : -1}]
+    lassign [port_worst $offsets $port_limit_ps] worst_before - over_before
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+    # Leaf buffer, then the buffer above it
+    set candidates {}
+    set net [[dict get $port_registers $name] getNet]
+    for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![leaf_is_repeater [$driver getInst]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        lappend candidates $buffer
+        set net "NULL"
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    set accepted ""
+    foreach buffer $candidates {
+        set old_master [$buffer getMaster]
+        set index [lsearch -exact $buffer_sizes [$old_master getName]]
+        set next [expr {$index + $step}]
+        if {$index < 0 || $next < 0 || $next >= [llength $buffer_sizes]} {
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $next]]
+        set trial [port_offsets $port_registers]
+        lassign [port_worst $trial $port_limit_ps] worst_after - over_after
+        set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {abs([dict get $trial $name]) < abs($offset) && $worst_after <= $worst_before && $over_after <= $over_before
+            && $setup_after >= min($setup_before, $port_setup_floor_ps)} {
+            set accepted $buffer
+            set offsets $trial
+            utl::info FLW 994 [format "routed hold: %s %s -> %s for %s, %+.1f -> %+.1f ps, worst port register %.1f -> %.1f ps, setup %.1f ps" \
+                                   [$buffer getName] [$old_master getName] [lindex $buffer_sizes $next] $name $offset \
+                                   [dict get $trial $name] $worst_before $worst_after $setup_after]
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set changed_nets [[$iterm getNet] getName] 1
+                }
+            }
+            incr resized
+            break
+        }
+        $buffer swapMaster $old_master
+    }
+    if {$accepted eq ""} {
+        utl::warn FLW 995 [format "routed hold: no buffer size brings %s at %+.1f ps nearer the mean" $name $offset]
+        dict set given_up $name 1
+    }
+}
+lassign [port_worst $offsets $port_limit_ps] worst name over
+utl::info FLW 996 [format "routed hold: %d clock buffers resized, worst port register %.1f ps from the mean at SS (%s), %d beyond %.0f ps" \
+                       $resized $worst $name $over $port_limit_ps]
+
 # ENDPOINTS
 # Every register and macro input below the margin at any corner, on the
 # routed database's own extraction. Ports are left to the budgets.
@@ -51,8 +231,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
 }
 set endpoints [lsort -unique $endpoints]
 utl::info FLW 984 "routed hold: [llength $endpoints] endpoints below $hold_margin ps"
-if {![llength $endpoints]} {
-    utl::info FLW 985 "routed hold: the input meets the margin, so it is kept as it is"
+if {![llength $endpoints] && !$resized} {
+    utl::info FLW 985 "routed hold: the input meets the margins, so it is kept as it is"
     close [open $::env(HOLD_KEPT_FILE) w]
     exit
 }
@@ -62,23 +242,11 @@ if {![llength $endpoints]} {
 # setup slack at the slow corner covers them. Only the new nets and the
 # driver nets of the endpoints are estimated; every other net keeps its
 # extraction, which is what sign-off reads.
-remove_fillers
-if {![grt::have_routes]} {
-    error "routed_hold: $::env(HOLD_INPUT_ODB) holds no route guides"
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
-
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 
 set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
 unset_dont_use $delay_cell
 set setup_floor_ps 100.0
-set changed_nets [dict create]
 set inserted 0
 set short 0
 set index 0

@@ -46,11 +46,12 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 | `make model` | the two Murphi models of the lock-table protocol |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
 | `make eco` | the ECO stage on the final database into variant `eco`: an input that meets every limit is kept as it is; otherwise clock gates whose registers are late are taken one level up the tree, branch buffers far from the loads of slow late leaves are moved to their centre, clock leaves are split again, the SDC is read again on the changed tree, slew, capacitance, setup and hold are repaired on the input's own extraction, drivers that are still too slow upsized, loads still over the slew limit given a buffer at their centre, and every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
+| `make routed-hold` | the routed hold pass on the ECO stage's final database into variant `hold`: on that database's own extraction at SS, TT and FF, the next size of clock buffer above each port register more than 45 ps from its clock's mean at SS, then delay cells in front of every endpoint below 3 ps of hold, placed alone, with only their nets and the endpoints' driver nets routed again; an input that meets the margin is passed on unchanged |
 | `make views` | the hand-off views from the final database: netlist, DEF, LEF, SPEF, Liberty at SS, TT and FF, an SDC per mode, GDS and the pin table |
 | `make check-clocks` | every register within 40 ps of its clock's mean arrival at both corners (the clock-tree window of the specification) |
 | `make pin-check REVISION=reduced` | the reduced revision's pins against the base's, pin by pin |
 | `make scan-shift` | the scan shift simulation through all 16 chains of the final netlist |
-| `make signoff` | the whole flow to GDS, the ECO stage and the views of its result, then `signoff` and the project's own checks; fails on any failure. Each group of stages (synthesis, placement, tree, global route, route, ECO) is judged by the content of its inputs, so results of unchanged groups in `build/` are kept and a run stopped part way goes on where it stopped |
+| `make signoff` | the whole flow to GDS, the ECO stage, the routed hold pass and the views of its result, then `signoff` and the project's own checks; fails on any failure. Each group of stages (synthesis, placement, tree, global route, route, ECO, routed hold) is judged by the content of its inputs, so results of unchanged groups in `build/` are kept and a run stopped part way goes on where it stopped |
 
 The test command of CI is `bash .ci/run`. For the reduced revision CI runs sign-off's early check on its floorplanned database (`2_floorplan.odb`), made from a netlist written out of the base's CI database; that database holds everything the revision changes (outline, rows, taps and pins).
 
