@@ -73,10 +73,18 @@ foreach port [all_inputs] {
         lappend outside_inputs $port
     }
 }
+# The set is taken in functional mode, as sign-off's. With test_mode free
+# the reset pins reach every register through the synchronizers' bypass.
+set test_ports [get_ports {test_mode scan_en}]
+set_case_analysis 0 $test_ports
 set port_registers [dict create]
 foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
                   [get_fanout -from $outside_inputs -endpoints_only -only_cells -flat]] {
+    # Input ports are startpoints too, and have no instance
     set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} {
+        continue
+    }
     set master [$inst getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} {
         continue
@@ -86,6 +94,7 @@ foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells 
         dict set port_registers [$inst getName] $clock_iterm
     }
 }
+unset_case_analysis $test_ports
 
 proc clock_means {} {
     set sums [dict create]
