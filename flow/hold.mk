@@ -15,11 +15,14 @@ ROUTED_HOLD_MARGIN_PS ?= 3
 HOLD_INPUT = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(ECO_VARIANT)/
 HOLD_FINAL_ODB = $(FLOW_BUILD)/results/asap7/$(FLOW_NICKNAME)/$(HOLD_VARIANT)/6_final.odb
 HOLD_DIRS = $(foreach kind,results logs objects reports,$(FLOW_BUILD)/$(kind)/asap7/$(FLOW_NICKNAME)/$(HOLD_VARIANT))
+HOLD_PLACED = $(FLOW_RESULTS)/6_routed_hold_placed.odb
+HOLD_UNROUTED = $(FLOW_RESULTS)/6_routed_hold_unrouted.odb
+HOLD_ROUTE_ENV = $(FLOW_ENV) CORNERS=WC ROUTE_UNROUTED_ODB=$(HOLD_UNROUTED)
 HOLD_VIEWS = 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds 6_final.sdc
 
 # STAGE REUSE
 STAGE_GROUPS += hold
-STAGE_FILES_hold = flow/hold.mk flow/routed_hold.tcl flow/clock_leaf.tcl flow/fastroute.tcl flow/global_connect.tcl \
+STAGE_FILES_hold = flow/hold.mk flow/routed_hold.tcl flow/routed_hold_route.tcl flow/clock_leaf.tcl flow/fastroute.tcl flow/global_connect.tcl \
 	flow/parasitics.tcl flow/layer_rc.tcl
 STAGE_OUTPUTS_hold = $(HOLD_DIRS)
 ECO_DIRS += $(HOLD_DIRS)
@@ -41,12 +44,19 @@ hold-stage: $(FLOW_VARS)
 	@for input in $(addprefix $(HOLD_INPUT),$(HOLD_VIEWS) 6_1_fill.sdc 1_2_yosys.v); do \
 		test -s $$input || { echo "routed-hold: missing or empty input $$input"; exit 1; }; done
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
-	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill-failed.odb $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/routed_hold_kept
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill-failed.odb $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/routed_hold_kept \
+		$(HOLD_PLACED) $(HOLD_UNROUTED)
 	cp $(HOLD_INPUT)6_1_fill.sdc $(HOLD_INPUT)6_final.sdc $(HOLD_INPUT)1_2_yosys.v $(FLOW_RESULTS)/
 	$(FLOW_ENV) CORNERS="WC TC BC" HOLD_INPUT_ODB=$(HOLD_INPUT)6_final.odb HOLD_INPUT_SPEF=$(HOLD_INPUT)6_final.spef \
 		HOLD_MARGIN_PS=$(ROUTED_HOLD_MARGIN_PS) HOLD_KEPT_FILE=$(FLOW_RESULTS)/routed_hold_kept \
-		PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
+		HOLD_PLACED_ODB=$(HOLD_PLACED) PROJECT_SDC=$(CURDIR)/constraints/lompoc_kc.sdc \
 		$(OPENROAD) -log $(FLOW_LOGS)/6_routed_hold.log flow/routed_hold.tcl
+	if test -s $(HOLD_PLACED); then \
+		$(HOLD_ROUTE_ENV) ROUTE_INPUT_ODB=$(HOLD_PLACED) \
+			$(OPENROAD) -log $(FLOW_LOGS)/6_routed_hold_route.log flow/routed_hold_route.tcl || \
+		{ test -s $(HOLD_UNROUTED) && $(HOLD_ROUTE_ENV) ROUTE_INPUT_ODB=$(HOLD_UNROUTED) \
+			$(OPENROAD) -log $(FLOW_LOGS)/6_routed_hold_reroute.log flow/routed_hold_route.tcl; }; \
+	fi
 	if test -s $(FLOW_RESULTS)/6_1_fill.odb; then \
 		TMPDIR=/tmp $(ORFS) do-6_report do-gds; \
 	elif test -e $(FLOW_RESULTS)/routed_hold_kept; then \

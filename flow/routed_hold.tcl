@@ -1,6 +1,5 @@
-foreach name {HOLD_INPUT_ODB HOLD_INPUT_SPEF HOLD_MARGIN_PS HOLD_KEPT_FILE PROJECT_SDC CORNERS FILL_CELLS DONT_USE_CELLS
-              RESULTS_DIR REPORTS_DIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL CTS_BUF_LIST
-              DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT} {
+foreach name {HOLD_INPUT_ODB HOLD_INPUT_SPEF HOLD_MARGIN_PS HOLD_KEPT_FILE HOLD_PLACED_ODB PROJECT_SDC CORNERS DONT_USE_CELLS
+              RESULTS_DIR REPORTS_DIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT FASTROUTE_TCL CTS_BUF_LIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "routed_hold: $name is not set"
     }
@@ -309,8 +308,9 @@ check_placement -verbose
 
 # ROUTING
 # The endpoints' driver nets and the new nets are routed from the updated
-# guides. The buffer insertion already takes the wire off the net that it
-# cuts, and any wire left on those nets is removed here.
+# guides, in a session of its own (flow/routed_hold_route.tcl). The buffer
+# insertion already takes the wire off the net that it cuts, and any wire
+# left on those nets is removed here.
 end_incremental_route $::env(REPORTS_DIR)/congestion_routed_hold.rpt
 set removed 0
 foreach name [dict keys $changed_nets] {
@@ -324,46 +324,4 @@ foreach name [dict keys $changed_nets] {
     }
 }
 utl::info FLW 988 "routed hold: [dict size $changed_nets] nets to route, wires removed from $removed of them"
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_routed_hold_drc.rpt \
-                    -output_maze $::env(RESULTS_DIR)/maze.log \
-                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-                    -drc_report_iter_step 5 \
-                    -verbose 1]
-# A pin without an access point stops the router (DRT-1231), on nets that
-# the pass did not touch as well (run base-10e). The router then starts
-# again from the guides with every signal wire removed, as the ECO stage
-# routes.
-if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 991 "routed hold: the incremental route stopped ($message), every signal net is routed again"
-    set removed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
-    }
-    utl::info FLW 992 "routed hold: wires removed from $removed nets"
-    detailed_route {*}$route_args
-}
-
-# Antennas, as in the route step
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
-}
-utl::info FLW 989 "routed hold: $antenna_rounds antenna repair rounds"
-set router_markers [drt::detailed_route_num_drvs]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(FLOW_DIR)/global_connect.tcl
-
-# A database with markers left is kept under another name, so that the
-# report and GDS steps cannot start from it.
-if {$router_markers} {
-    write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-    utl::error FLW 990 "routed hold: the router left $router_markers markers, see $::env(REPORTS_DIR)/6_routed_hold_drc.rpt"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(HOLD_PLACED_ODB)
