@@ -198,7 +198,7 @@ This takes the same time from stage 3 (address to the macro) and gives it to sta
 
 The west inputs need hold delay at the fast corner even where their capture registers sit at the mean. The budget counts an input's minimum delay from the reference register's early clock, while the capture register's clock is read late, and the timer takes no common path out between the two. At FF that costs about 21 ps (the 10% between early and late on a 215 ps tree), and with the 8 ps uncertainty and 6.5 ps of register hold it outweighs the 14 ps of port buffer and wire. The skid, bundle and header-slot registers also lie up to 12 ps after the mean at SS, so on base-14's tree 345 of the 354 west inputs missed hold by up to 63 ps at FF before repair. With BUFx2, the only buffer that the platform allows, the repair put 1,245 of its 2,292 buffers within 15 um of the west pins, and those gcells overflowed after the global-route repair (runs base-13 and reduced-11). The hold repair may therefore use the platform's LVT delay cells, which stay barred for every other step. It takes HB4xp67, about 30 ps at FF for 1.4 times the area of a BUFx2, and on the same tree it added 1,411 cells, 551 of them within 15 um of the pins, at the same worst setup of +2.0 ps. The resizer gives up on a few endpoints in each call (base-15: one scan link at -24.0 ps after the global-route stage), so the ECO stage puts HB4xp67 cells in front of every endpoint that is still short of its hold margin, as long as its setup slack is at least 100 ps.
 
-The ECO stage still repairs on estimates of the nets that it changes, and its full route can differ from them. On reduced-20 the parent net of a split leaf came out about 30 ps slower than its estimate, and a scan link under it missed hold by 19.0 ps at SS. A last pass therefore reads the ECO stage's routed database with its own extraction at SS, TT and FF, and puts HB4xp67 cells in front of every endpoint with less than 3 ps of hold, by the same rule. Before that it takes the registers on port paths, which sign-off holds within 50 ps of the mean. On reduced-20 engine 0's operand valid register lay 54.7 ps from it at SS. On the tree of run reduced-21 it hangs on the northernmost leaf of ``clkbuf_4_5__f_core_clk_regs``, one of the branch buffers that the ECO stage moved on reduced-20, 41 um from the buffer's new place, so its clock was timed on estimated nets until the route. A port register more than 45 ps from the mean at SS gets the next size of clock buffer on its leaf or on the branch above, stronger for a late register and weaker for an early one, where that brings the worst port register nearer the mean and leaves setup at 5 ps or more. A resized buffer keeps its nets, so the timer reads the change on the extracted wires, and only the routes at its pins are made again. Only the new cells are placed, and only their nets and the endpoints' driver nets are routed again, so every other net keeps the wires that were extracted. The 3 ps cover the routes of those short nets. A database that meets the margin passes through unchanged. The gap between this extraction and sign-off's has not yet been measured on a run of the pass.
+The ECO stage still repairs on estimates of the nets that it changes, and its full route can differ from them. On reduced-20 the parent net of a split leaf came out about 30 ps slower than its estimate, and a scan link under it missed hold by 19.0 ps at SS. On reduced-21 the ECO result read -24.8 ps at FF on its own extraction, where the stage had met 10.0 ps on its estimate. A last pass therefore reads the ECO stage's routed database with its own extraction at SS, TT and FF, and puts HB4xp67 cells in front of every endpoint with less than 3 ps of hold, by the same rule. Before that it takes the registers on port paths in functional mode (``test_mode`` and ``scan_en`` at 0), which sign-off holds within 50 ps of the mean. On reduced-20 engine 0's operand valid register lay 54.7 ps from it at SS. On the tree of run reduced-21 it hangs on the northernmost leaf of ``clkbuf_4_5__f_core_clk_regs``, one of the branch buffers that the ECO stage moved on reduced-20, 41 um from the buffer's new place, so its clock was timed on estimated nets until the route. A port register more than 45 ps from the mean at SS gets the next size of clock buffer on its leaf or on the branch above, stronger for a late register and weaker for an early one, where that brings the worst port register nearer the mean and leaves setup at 5 ps or more. A resized buffer keeps its nets, so the timer reads the change on the extracted wires, and only the routes at its pins are made again. Only the new cells are placed, and only their nets and the endpoints' driver nets are routed again, in a session of their own, so every other net keeps the wires that were extracted. The 3 ps cover the routes of those short nets. Where that route stops on a pin without an access point (DRT-1231), the wires of every net are removed and the design is routed again in a new session, as the ECO stage routes, and the margin then has to cover a new route of every net. On reduced-21 the route stopped this way, and a second route in the same session kept 452 markers, so the two routes run in separate sessions. A database that meets the margin passes through unchanged. The gap between this extraction and sign-off's has not yet been measured on a run of the pass.
 
 Nets that join two pair channels cross the macro row, whose keep-out blocks the lower layers, and the router takes many of them round the macros. The placement estimate follows the Steiner tree straight across, so such a net can be two to three and a half times longer once routed (base-16). For a signal this shows as slew at the far loads: on base-16 one read-port select buffer drove 30 loads in the next channel at up to 484 ps. The ECO stage therefore puts the loads that are still over the slew limit after its upsizing behind a BUFx4 of their own, at their centre, or halfway to the driver where there is one load. For the clock it shows as late read-port registers, whose subtrees join four channels: on base-16 their upper nets carried up to 3.6 times the wire of the estimate, and the register arrivals on the extraction correlate with the estimate's at only r = 0.24 for ``core_clk``. The delay lies above the leaves, so the ECO stage's leaf splits cannot remove it.
 

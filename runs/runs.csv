@@ -92,3 +92,10 @@ reduced-19,f3d1796,sign-off,+11.4,n/a,0.0,-20.0,0,0,10032.0,48.18,69154
 base-19,f3d1796,route,n/a,n/a,n/a,n/a,0,0,n/a,43.02,n/a
 base-20,a920e63,sign-off,+1.1,n/a,0.0,+2.8,0,0,10107.6,43.02,69739
 reduced-20,6f990b5,sign-off,+10.5,n/a,0.0,-19.0,0,0,10028.2,48.18,69135
+base-21,de4e586,tree,+1.9,n/a,0.0,-0.2,n/a,n/a,n/a,43.02,n/a
+reduced-21,de4e586,tree,-16.4,n/a,-234.1,+0.0,n/a,n/a,n/a,48.18,n/a
+reduced-21,de4e586,global route,+15.3,n/a,0.0,-2.1,0,n/a,n/a,48.18,n/a
+base-21,de4e586,global route,+12.6,n/a,0.0,-28.4,1,n/a,n/a,43.02,n/a
+reduced-21,de4e586,route,n/a,n/a,n/a,n/a,0,0,n/a,48.18,n/a
+reduced-21,de4e586,eco,+1.8,n/a,n/a,-24.8,0,0,n/a,48.18,n/a
+reduced-21,e160c83,routed hold,n/a,n/a,n/a,n/a,0,452,n/a,48.18,n/a

@@ -4,7 +4,7 @@ Lompoc-KC is the constant cache of one GPU shader core. It serves the core's two
 
 ![routed layout of the base revision, run base-20](runs/base-20-routed.png)
 
-**Status: the base revision is signed off (SIGNOFF PASS on run base-20); the reduced revision is not (SIGNOFF OPEN on run reduced-20); release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (8.0 reads per clock at 6 cycles). Both revisions of that RTL have been through `make signoff`. The base (run base-20, commit a920e63, ECO hold margin 10 ps, runs/base-20-signoff.rst) meets every sign-off check, and `signoff run --record` on it (commit 9d37786) wrote runs/signoff.csv and ended SIGNOFF PASS; the project's own clock window still fails. The reduced revision (run reduced-20, commit 6f990b5, runs/reduced-20-signoff.rst) meets setup, data slew, IR drop, DRC, LVS and the pin check against base-20, and misses hold by up to 19.0 ps on 17 endpoints in all, port-register skew by 4.7 ps on one register and clock-pin slew (83.0 ps at TT) on one split leaf; every miss lies under a pending row. Base-20's layout was built by commit a920e63's ECO script; commit 6f990b5 changed that script (branch-buffer moves), which makes no decision on the base (read in a scratch session), but `make signoff` of a later commit builds the base's ECO stage again, and that has not been run.
+**Status: the base revision is signed off (SIGNOFF PASS on run base-20); the reduced revision is not (SIGNOFF OPEN on run reduced-20, its last sign-off); release 1.0 not made.** The lock table's allocator was changed after layout (commit 700d7dc, runs/rtl-allocator.rst): a miss now asks only in a cycle in which it can allocate, so the two engines' allocations alternate, and an engine whose miss finds no allocatable entry holds off the other engine's hits, so one engine can no longer keep the other's clause waiting. The bench passes on the changed RTL (8.0 reads per clock at 6 cycles). Both revisions of that RTL have been through `make signoff`. The base (run base-20, commit a920e63, ECO hold margin 10 ps, runs/base-20-signoff.rst) meets every sign-off check, and `signoff run --record` on it (commit 9d37786) wrote runs/signoff.csv and ended SIGNOFF PASS; the project's own clock window still fails. The reduced revision's last finished layout is run reduced-20 (commit 6f990b5, runs/reduced-20-signoff.rst). It meets setup, data slew, IR drop, DRC, LVS and the pin check against base-20, and misses hold by up to 19.0 ps on 17 endpoints in all, port-register skew by 4.7 ps on one register and clock-pin slew (83.0 ps at TT) on one split leaf; every miss lies under a pending row. The mends for those misses (leaf groups in the tree, and a routed hold pass after the ECO stage) have been run on the design once, in run reduced-21 (runs/reduced-21-layout.rst): the layout routed clean through the ECO stage, and on the ECO result's own extraction the pass brought every port register within 45 ps of the mean at SS and every endpoint above its 3 ps hold margin, but its route failed with 452 markers. Commit 6585653 changes how the pass routes; its run had not finished when this text was written, so neither revision has been through sign-off at a commit that holds the mends. Base-20's layout was built by commit a920e63's scripts; run base-21 (runs/base-21-layout.rst) has laid the base out again at commit de4e586 up to global route.
 
 The table below gives the figures of those two runs.
 
@@ -46,7 +46,7 @@ The tools are the installed ones: Verilator, Icarus Verilog, Yosys (with its Sys
 | `make model` | the two Murphi models of the lock-table protocol |
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages; `REVISION=reduced` for the reduced revision |
 | `make eco` | the ECO stage on the final database into variant `eco`: an input that meets every limit is kept as it is; otherwise clock gates whose registers are late are taken one level up the tree, branch buffers far from the loads of slow late leaves are moved to their centre, clock leaves are split again, the SDC is read again on the changed tree, slew, capacitance, setup and hold are repaired on the input's own extraction, drivers that are still too slow upsized, loads still over the slew limit given a buffer at their centre, and every signal net routed again from the guides; `ECO_REPAIR=0` only renames nets that share an instance's name |
-| `make routed-hold` | the routed hold pass on the ECO stage's final database into variant `hold`: on that database's own extraction at SS, TT and FF, the next size of clock buffer above each port register more than 45 ps from its clock's mean at SS, then delay cells in front of every endpoint below 3 ps of hold, placed alone, with only their nets and the endpoints' driver nets routed again; an input that meets the margin is passed on unchanged |
+| `make routed-hold` | the routed hold pass on the ECO stage's final database into variant `hold`: on that database's own extraction at SS, TT and FF, the next size of clock buffer above each port register more than 45 ps from its clock's mean at SS, then delay cells in front of every endpoint below 3 ps of hold, placed alone, with only their nets and the endpoints' driver nets routed again in a session of their own (every net, in a new session, where that route stops on a pin without access point); an input that meets the margin is passed on unchanged |
 | `make views` | the hand-off views from the final database: netlist, DEF, LEF, SPEF, Liberty at SS, TT and FF, an SDC per mode, GDS and the pin table |
 | `make check-clocks` | every register within 40 ps of its clock's mean arrival at both corners (the clock-tree window of the specification) |
 | `make pin-check REVISION=reduced` | the reduced revision's pins against the base's, pin by pin |
@@ -87,8 +87,8 @@ Closed:
 
 Open (each with its figure in signoff/pending where `signoff` judges it):
 
-- the reduced revision (reduced-20): hold -19.0 ps at SS (3 endpoints), -12.4 ps at TT (2) and -12.1 ps at FF (12), worst a scan link into engine 0's front end whose capture leaf hangs on a branch net that the ECO stage estimated again and the route made about 30 ps slower; a hold pass on the routed database's own extraction, with an incremental route of the changed nets, is the next step and is not written. Port-register skew misses on one register (54.7 ps at SS) and clock-pin slew on one split leaf of engine 0's slot map (83.0 ps at TT), whose run straddles a macro;
-- base-20's layout was built by commit a920e63's ECO script. Commit 6f990b5's script makes the same decisions on the base (compared in a scratch session up to the second reading of the SDC), but `make signoff` at 6f990b5 or later builds the base's ECO stage again, and that rebuild has not been run;
+- the reduced revision (reduced-20): hold -19.0 ps at SS (3 endpoints), -12.4 ps at TT (2) and -12.1 ps at FF (12), worst a scan link into engine 0's front end whose capture leaf hangs on a branch net that the ECO stage estimated again and the route made about 30 ps slower; port-register skew on one register (54.7 ps at SS) and clock-pin slew on one split leaf of engine 0's slot map (83.0 ps at TT), whose run straddles a macro. The leaf groups (commit de4e586) and the routed hold pass (commits b7d501f, 8e66fd3, e160c83 and 6585653) answer them. In run reduced-21 the ECO result read hold -24.8 ps at FF on its own extraction (the stage had met 10.0 ps on its estimate) and six port registers beyond 45 ps; the pass resized four clock buffers and added 74 delay cells, which met both on its estimate, and its route then failed (452 markers after a stopped incremental route). The pass with the route in sessions of its own has not finished, and no sign-off has read these mends;
+- base-20's layout was built by commit a920e63's scripts. `make signoff` at a later commit builds the base's tree, routes, ECO stage and hold pass again; run base-21 has reached global route (setup +12.6 ps, hold -28.4 ps, one gcell over capacity), and its detailed route, ECO stage, hold pass and sign-off have not run;
 - the project's clock window: core_clk -60.4/+51.9 ps at SS on base-20 and -41.5/+75.6 ps on reduced-20 (limit 40 ps). The fixes tried are the tree stage's gate balance, the ECO stage's leaf splits and delays (commits ca78d2e, 27e3697), its gate taps (commit 5c71bb9) and its branch-buffer moves (commit 6f990b5); on the base the early side is engine 0's read-port groups 1 and 2 after their taps, and the late side engine 0's header slots, whose gates have no earlier net above them;
 - a whole sign-off run is longer than a working session, and only one detailed route fits in the machine's 47 GB at a time (27 to 31 GB each);
 - the reduced revision's record in runs/signoff.csv, which a run with `--record` writes once everything else passes, and release 1.0.
