@@ -81,7 +81,7 @@ The markers are 374 metal spacing, 52 shorts, 21 end-of-line keep-outs, 4 end-of
 Open at this record
 -------------------
 
-- the routed hold pass again at commit 6585653, started at the end of the session on the same ECO result, and its route;
+- the routed hold pass again at commit 6585653 on the same ECO result. It made the same decisions (four buffers resized, 74 delay cells), its incremental route stopped on the same pin, and the route of every net in a new session passed its first pass without DRT-1231 and stood at 3,477 markers after its second (the ECO stage's route: 3,635) when this record was written; its end, the report step and GDS were not seen;
 - the views, the project's checks and ``signoff run --record`` on its result, and the pin check against a final base layout;
 - the gap between the pass's extraction and sign-off's, which decides whether the 3 ps margin holds;
 - whether the port-register figures hold at sign-off: the pass reads late arrivals against the late mean, and sign-off's own reading may differ by a few picoseconds.
